@@ -131,8 +131,9 @@ Distribution and lanes
 ----------------------
 
 The distribution network is a multicast crossbar. Every line read is broadcast
-to all lanes with a lane mask. Each lane has two line buffers and is refilled
-while it consumes the other. In IP each lane compares its stationary
+to all lanes with a lane mask. The broadcast is registered once before the
+lanes, so that the 512-bit load into the line buffers starts at flops. Each
+lane has two line buffers and is refilled while it consumes the other. In IP each lane compares its stationary
 coordinate with the elements of one window a cycle and selects the match. In
 OP and Gust each lane follows its own fiber, one element a cycle. A crossbar
 is strictly nonblocking, so it meets the requirement of a rearrangeable
@@ -221,13 +222,13 @@ after its last operand enters the west port. The budget at ``LANES`` = 6 or 8
 Stage                                                       Cycles
 =========================================================== ======
 West port register, decode                                  2
-Fill forwarded, or stationary flit bypassed, to the lanes   1
+Fill forwarded, or stationary flit bypassed, to the lanes   2
 Coordinate match and select                                 1
 BF16 multiply                                               2
 Tree, 3 levels of 2 stages                                  6
 Root accumulate and combine                                 4
 Round, egress pack, east port register                      3
-Total (bound 22)                                            19
+Total (bound 22)                                            20
 =========================================================== ======
 
 The bound must hold for every order of arrival. With A last, the stationary

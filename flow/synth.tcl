@@ -10,6 +10,11 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
+# The copies of the dataflow select are kept apart, so that each is placed
+# beside its own loads instead of being merged back into one register.
+yosys proc
+setattr -set keep 1 w:*cfg_dataflow_copy {%ci1:+$dff,$sdff,$dffe,$sdffe[Q]}
+
 # The internal ABC pass is skipped, so that the single mapping below sees the
 # whole netlist with the slow-corner Liberty.
 set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

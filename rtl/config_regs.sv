@@ -5,40 +5,41 @@
 module config_regs #(
     parameter int LANES = 8
 ) (
-    input  logic               clk,
-    input  logic               rst,
-    input  logic               scan_en,
+    input  logic                  clk,
+    input  logic                  rst,
+    input  logic                  scan_en,
 
     // Configuration flits
-    input  logic               flit_valid,
-    input  logic               flit_last,
-    input  logic [511:0]       flit_data,
-    output logic               flit_pop,
+    input  logic                  flit_valid,
+    input  logic                  flit_last,
+    input  logic [511:0]          flit_data,
+    output logic                  flit_pop,
 
     // Events
-    input  logic               layer_done,
-    input  logic               psum_overflow,
-    input  logic               bound_error,
-    input  logic               bad_kind,
-    input  logic               bad_fill,
-    input  logic               cache_quiet,
+    input  logic                  layer_done,
+    input  logic                  psum_overflow,
+    input  logic                  bound_error,
+    input  logic                  bad_kind,
+    input  logic                  bad_fill,
+    input  logic                  cache_quiet,
 
     // Active settings
-    output logic [1:0]         cfg_dataflow,
-    output logic [15:0]        cfg_dim_m,
-    output logic [15:0]        cfg_dim_n,
-    output logic [15:0]        cfg_dim_k,
-    output logic [15:0]        cfg_stream_id,
-    output logic [64:0][15:0]  cfg_fiber_offset,
-    output logic               layer_start,
-    output logic               cache_invalidate,
+    output logic [1:0]            cfg_dataflow,
+    output logic [LANES:0][1:0]   cfg_dataflow_copy,
+    output logic [15:0]           cfg_dim_m,
+    output logic [15:0]           cfg_dim_n,
+    output logic [15:0]           cfg_dim_k,
+    output logic [15:0]           cfg_stream_id,
+    output logic [64:0][15:0]     cfg_fiber_offset,
+    output logic                  layer_start,
+    output logic                  cache_invalidate,
 
     // Readback and error elements
-    output logic               rb_valid,
-    input  logic               rb_ready,
-    output logic [1:0]         rb_kind,
-    output logic [31:0]        rb_element,
-    output logic               rb_last
+    output logic                  rb_valid,
+    input  logic                  rb_ready,
+    output logic [1:0]            rb_kind,
+    output logic [31:0]           rb_element,
+    output logic                  rb_last
 );
 
     // -----------------------------------------------------------------------
@@ -260,19 +261,24 @@ module config_regs #(
         .gated_clk   (active_clk)
     );
 
+    // The dataflow select is copied once for each lane and once for the cache
+    // walker, so that each copy is placed beside its own loads. Synthesis keeps
+    // the copies apart (flow/synth.tcl).
     always_ff @(posedge active_clk) begin
         if (rst) begin
-            cfg_dataflow  <= 2'd0;
-            cfg_dim_m     <= 16'd0;
-            cfg_dim_n     <= 16'd0;
-            cfg_dim_k     <= 16'd0;
-            cfg_stream_id <= 16'd0;
+            cfg_dataflow      <= 2'd0;
+            cfg_dataflow_copy <= '0;
+            cfg_dim_m         <= 16'd0;
+            cfg_dim_n         <= 16'd0;
+            cfg_dim_k         <= 16'd0;
+            cfg_stream_id     <= 16'd0;
         end else begin
-            cfg_dataflow  <= dataflow_shadow[1:0];
-            cfg_dim_m     <= dim_m_shadow;
-            cfg_dim_n     <= dim_n_shadow;
-            cfg_dim_k     <= dim_k_shadow;
-            cfg_stream_id <= stream_id_shadow;
+            cfg_dataflow      <= dataflow_shadow[1:0];
+            cfg_dataflow_copy <= {(LANES + 1){dataflow_shadow[1:0]}};
+            cfg_dim_m         <= dim_m_shadow;
+            cfg_dim_n         <= dim_n_shadow;
+            cfg_dim_k         <= dim_k_shadow;
+            cfg_stream_id     <= stream_id_shadow;
         end
     end
 

@@ -10,6 +10,7 @@ module distribution #(
 
   // Configuration
   input  logic [1:0]             cfg_dataflow,
+  input  logic [LANES-1:0][1:0]  cfg_dataflow_lane,
   input  logic [15:0]            cfg_dim_m,
   input  logic [15:0]            cfg_dim_k,
   input  logic                   layer_start,
@@ -120,10 +121,63 @@ module distribution #(
   assign ip_pass_end    = ip_step & current_marker[0];
 
   // ---------------------------------------------------------------------------
+  // Broadcast stage
+  // ---------------------------------------------------------------------------
+
+  // The broadcast is registered here so that the 512-bit load into the line
+  // buffers is driven from flops. A staged line loads when its lane has a free
+  // buffer and otherwise waits in the stage. The data and fields are captured
+  // every cycle that no staged line waits, so their enables stay off the
+  // reader's forward decision.
+  logic [LANES-1:0]       stage_valid;
+  logic [LANES-1:0]       stage_load;
+  logic [LANES-1:0]       stage_wait;
+  logic [511:0]           stage_data;
+  logic [LANES-1:0][3:0]  stage_lo;
+  logic [LANES-1:0][3:0]  stage_hi;
+  logic [LANES-1:0]       stage_last;
+  logic                   stage_marker;
+  logic [5:0]             stage_fiber;
+  logic                   stage_hold;
+
+  assign stage_wait = stage_valid & ~stage_load;
+  assign stage_hold = stage_wait != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || layer_start || finish) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= stage_wait | ({LANES{active}} & bcast_mask);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stage_hold) begin
+      stage_data   <= bcast_data;
+      stage_marker <= bcast_marker;
+      stage_fiber  <= bcast_fiber;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (!stage_wait[l]) begin
+        stage_lo[l]   <= bcast_lo[l];
+        stage_hi[l]   <= bcast_hi[l];
+        stage_last[l] <= bcast_last[l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Lanes
   // ---------------------------------------------------------------------------
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+
+    // Dataflow of this lane, from its own copy of the select
+    logic lane_mode_ip;
+    logic lane_mode_gust;
+
+    assign lane_mode_ip   = cfg_dataflow_lane[l] == DATAFLOW_IP;
+    assign lane_mode_gust = cfg_dataflow_lane[l] == DATAFLOW_GUST;
 
     // Stationary element of each chunk slot
     logic [15:0] stationary_coord [2];
@@ -142,8 +196,8 @@ module distribution #(
       end
     end
 
-    assign walk_fiber[l]   = mode_gust ? stationary_coord[walk_slot][5:0] : slot_fiber[walk_slot];
-    assign stationary_slot = mode_ip ? ip_slot : lane_slot;
+    assign walk_fiber[l]   = lane_mode_gust ? stationary_coord[walk_slot][5:0] : slot_fiber[walk_slot];
+    assign stationary_slot = lane_mode_ip ? ip_slot : lane_slot;
     assign chunk_present   = slot_full[stationary_slot] & !lane_done[stationary_slot];
     assign lane_active[l]  = 4'(l) < slot_count[stationary_slot];
     assign done_slot0[l]   = lane_done[0];
@@ -161,18 +215,32 @@ module distribution #(
     logic         read_pointer;
     logic         load;
 
-    assign load         = active & bcast_mask[l];
-    assign lane_free[l] = !buffer_loaded[load_pointer];
+    assign load           = stage_valid[l] & !buffer_loaded[load_pointer];
+    assign stage_load[l]  = load;
+
+    // Lane free
+    // In IP the lanes move in step and share the stage, so a line may be
+    // staged whenever the stage empties: it waits there if the window in use
+    // is not released in time. In OP and Gust a waiting line would hold the
+    // shared stage from the other lanes, so a line is staged only when a
+    // buffer is sure to take it on the next cycle.
+    logic free_now;
+    logic free_sure;
+
+    assign free_now     = !stage_valid[l] | load;
+    assign free_sure    = stage_valid[l] ? load & !buffer_loaded[!load_pointer]
+                                         : !buffer_loaded[load_pointer];
+    assign lane_free[l] = lane_mode_ip ? free_now : free_sure;
 
     always_ff @(posedge clk) begin
       for (int b = 0; b < 2; b++) begin
         if (load && load_pointer == 1'(b)) begin
-          buffer_data[b]   <= bcast_data;
-          buffer_lo[b]     <= bcast_lo[l];
-          buffer_hi[b]     <= bcast_hi[l];
-          buffer_fiber[b]  <= bcast_fiber;
-          buffer_last[b]   <= bcast_last[l];
-          buffer_marker[b] <= bcast_marker;
+          buffer_data[b]   <= stage_data;
+          buffer_lo[b]     <= stage_lo[l];
+          buffer_hi[b]     <= stage_hi[l];
+          buffer_fiber[b]  <= stage_fiber;
+          buffer_last[b]   <= stage_last[l];
+          buffer_marker[b] <= stage_marker;
         end
       end
     end
@@ -225,7 +293,7 @@ module distribution #(
     assign element_coord  = current_data[32 * element_slot + 16 +: 16];
     assign element_value  = current_data[32 * element_slot +: 16];
     assign element_final  = element_slot == current_hi;
-    assign lane_go        = active & !mode_ip & chunk_present & output_free[l];
+    assign lane_go        = active & !lane_mode_ip & chunk_present & output_free[l];
     assign lane_end[l]    = lane_go & (!lane_active[l] | end_pending
                                        | (current_loaded[l] & current_marker[l]));
     assign lane_element   = lane_go & lane_active[l] & !end_pending & current_loaded[l]
@@ -233,7 +301,7 @@ module distribution #(
     assign lane_release   = (lane_go & lane_active[l] & !end_pending & current_loaded[l]
                              & current_marker[l])
                           | (lane_element & element_final);
-    assign release_buffer = mode_ip ? ip_step : lane_release;
+    assign release_buffer = lane_mode_ip ? ip_step : lane_release;
 
     always_ff @(posedge clk) begin
       if (rst || layer_start || finish) begin
@@ -302,7 +370,7 @@ module distribution #(
       end else if (emit_element) begin
         op_valid[l] <= 1'b1;
         op_end[l]   <= 1'b0;
-        op_elem[l]  <= mode_ip ? match_found : 1'b1;
+        op_elem[l]  <= lane_mode_ip ? match_found : 1'b1;
       end else if (op_ready[l]) begin
         op_valid[l] <= 1'b0;
       end
@@ -315,11 +383,11 @@ module distribution #(
         op_b[l]   <= 16'd0;
       end else if (emit_element) begin
         op_a[l] <= stationary_value[stationary_slot];
-        if (mode_ip) begin
+        if (lane_mode_ip) begin
           op_key[l] <= {26'd0, current_fiber};
           op_b[l]   <= match_value;
         end else begin
-          op_key[l] <= {mode_gust ? 16'd0 : stationary_coord[stationary_slot], element_coord};
+          op_key[l] <= {lane_mode_gust ? 16'd0 : stationary_coord[stationary_slot], element_coord};
           op_b[l]   <= element_value;
         end
       end

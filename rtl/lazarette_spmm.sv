@@ -80,6 +80,7 @@ module lazarette_spmm #(
 
     // Active settings
     logic [1:0]                    cfg_dataflow;
+    logic [LANES:0][1:0]           cfg_dataflow_copy;
     logic [15:0]                   cfg_dim_m;
     logic [15:0]                   cfg_dim_n;
     logic [15:0]                   cfg_dim_k;
@@ -222,6 +223,7 @@ module lazarette_spmm #(
         .bad_fill         (bad_fill),
         .cache_quiet      (cache_quiet),
         .cfg_dataflow     (cfg_dataflow),
+        .cfg_dataflow_copy (cfg_dataflow_copy),
         .cfg_dim_m        (cfg_dim_m),
         .cfg_dim_n        (cfg_dim_n),
         .cfg_dim_k        (cfg_dim_k),
@@ -287,6 +289,7 @@ module lazarette_spmm #(
         .clk              (clk),
         .rst              (rst_port),
         .cfg_dataflow     (cfg_dataflow),
+        .cfg_dataflow_walker (cfg_dataflow_copy[LANES]),
         .cfg_dim_m        (cfg_dim_m),
         .cfg_dim_n        (cfg_dim_n),
         .cfg_dim_k        (cfg_dim_k),
@@ -325,6 +328,7 @@ module lazarette_spmm #(
         .clk              (clk),
         .rst              (rst_port),
         .cfg_dataflow     (cfg_dataflow),
+        .cfg_dataflow_lane (cfg_dataflow_copy[LANES-1:0]),
         .cfg_dim_m        (cfg_dim_m),
         .cfg_dim_k        (cfg_dim_k),
         .layer_start      (layer_start),

@@ -10,6 +10,7 @@ module stream_cache #(
 
   // Configuration
   input  logic [1:0]            cfg_dataflow,
+  input  logic [1:0]            cfg_dataflow_walker,
   input  logic [15:0]           cfg_dim_m,
   input  logic [15:0]           cfg_dim_n,
   input  logic [15:0]           cfg_dim_k,
@@ -96,6 +97,11 @@ module stream_cache #(
   logic                 look_last;
   logic [5:0]           look_fiber;
 
+  // The walker decodes its own copy of the dataflow select
+  logic walker_mode_ip;
+
+  assign walker_mode_ip = cfg_dataflow_walker == 2'd0;
+
   cache_walker #(
     .LANES (LANES)
   ) u_walker (
@@ -103,7 +109,7 @@ module stream_cache #(
     .rst            (rst),
     .start          (start),
     .stop           (flush),
-    .mode_ip        (mode_ip),
+    .mode_ip        (walker_mode_ip),
     .fiber_count    (cfg_dim_n),
     .fiber_offset   (cfg_fiber_offset),
     .walk_valid     (walk_valid),
@@ -767,22 +773,33 @@ module stream_cache #(
   // Broadcast
   // ---------------------------------------------------------------------------
 
+  // The fields take the line register whenever it may broadcast and the queue
+  // heads otherwise. A forward or a marker never meets a line that may go, so
+  // this select agrees with the mask and stays off the forward decision, which
+  // then reaches the 6-bit mask only.
+  logic use_line;
+
+  assign use_line = line_valid & !bypass_fill;
+
   always_comb begin
-    bcast_mask   = line_go ? line_mask : '0;
-    bcast_marker = line_marker;
-    bcast_data   = line_data;
-    bcast_fiber  = line_fiber;
-    for (int l = 0; l < LANES; l++) begin
-      bcast_lo[l]   = line_lo;
-      bcast_hi[l]   = line_hi;
-      bcast_last[l] = line_last;
+    bcast_mask = line_go ? line_mask : '0;
+    if (forward_any) begin
+      bcast_mask = forward_mask;
+    end else if (marker_any) begin
+      bcast_mask = marker_mask;
     end
-    if (forward_any || marker_any) begin
-      bcast_mask   = forward_any ? forward_mask : marker_mask;
-      bcast_marker = !forward_any;
-      bcast_data   = fill_data;
-      bcast_fiber  = ip_head_fiber;
-      for (int l = 0; l < LANES; l++) begin
+  end
+
+  always_comb begin
+    bcast_marker = use_line ? line_marker : !fill_valid;
+    bcast_data   = use_line ? line_data : fill_data;
+    bcast_fiber  = use_line ? line_fiber : ip_head_fiber;
+    for (int l = 0; l < LANES; l++) begin
+      if (use_line) begin
+        bcast_lo[l]   = line_lo;
+        bcast_hi[l]   = line_hi;
+        bcast_last[l] = line_last;
+      end else begin
         bcast_lo[l]   = mode_ip ? ip_head_lo : head_lo[l];
         bcast_hi[l]   = mode_ip ? ip_head_hi : head_hi[l];
         bcast_last[l] = !mode_ip & head_last[l];
