@@ -60,13 +60,9 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# In the flow mode scan_en is free, but it only switches between shift and
-# capture, with at least one 10 ns shift cycle to settle. Its paths get that
-# time, so that the flow does not build a 1 GHz tree to every scan mux.
-if {$sdc_mode eq "flow"} {
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
-}
+# In the flow mode scan_en is free and timed as a west input at the clock
+# period, so that implementation sees the shift paths and buffers the
+# scan-enable tree without an exception.
 
 # ==============================================================================
 # Ports
