@@ -99,7 +99,26 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/global_connect.tcl
 # Port budgets follow the built tree, so timing repair waits for the SDC to be
 # read again after CTS.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# From the tree on, repair works on the slow and the fast corner together
+# (flow/flow.mk passes CORNERS to these stages only). The SRAM views are
+# typical only and serve both.
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Sign-off reads hold with 8 ps of uncertainty at each corner, one corner at a
+# time. The margin covers the difference from the flow's estimate.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Setup repair after the tree works on the worst 5% of failing endpoints,
+# because a full pass over every endpoint took longer than the rest of the
+# flow. Hold repair covers every endpoint.
+export TNS_END_PERCENT = 5
 
 # ==============================================================================
 # Routing
@@ -107,6 +126,15 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+# The repair pass with global-route parasitics is left out, because setup is
+# judged from the extracted final database and the pass costs as long as
+# detailed routing at this size.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ==============================================================================
 # Final report

@@ -21,6 +21,11 @@ SYNTH_ODB    := $(FLOW_RESULTS)/1_synth.odb
 FLOOR_ODB    := $(FLOW_RESULTS)/2_floorplan.odb
 GLOBAL_ODB   := $(FLOW_RESULTS)/3_3_place_gp.odb
 DETAILED_ODB := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB      := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB      := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB    := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB    := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS    := $(FLOW_RESULTS)/6_final.gds
 
 # CI places through global placement, and its checks read that database.
 PLACED_ODB := $(GLOBAL_ODB)
@@ -33,6 +38,9 @@ FLOW_ARGS := DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_COR
              DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)')
 # The ORFS stages of one target run in order, also under a parallel make.
 ORFS_MAKE := cd $(FLOW_BUILD) && $(MAKE) -j1 --no-print-directory -f $(FLOW_ORFS)/Makefile $(FLOW_ARGS)
+
+# From the tree on, repair and reports see the slow and the fast corner.
+ORFS_MAKE_CORNERS := $(ORFS_MAKE) CORNERS='WC BC'
 
 # An own script in an ORFS session: script, SDC mode, database
 define orfs_run
@@ -54,6 +62,9 @@ SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/rtl_files.py $(FLOW_DIR)
                     $(FLOW_DIR)/report_cells.tcl
 FLOORPLAN_INPUTS := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py pins.tcl scan_insert.tcl pdn.tcl)
 PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl global_connect.tcl)
+CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl global_connect.tcl)
+ROUTE_INPUTS     := $(FLOW_SDC)
+FINISH_INPUTS    := $(FLOW_SDC) $(FLOW_DIR)/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.hash:     FLOW_INPUTS   = $(SYNTH_INPUTS)
 $(FLOW_STAMPS)/synth.hash:     FLOW_SECTIONS = Design Synthesis
@@ -61,12 +72,18 @@ $(FLOW_STAMPS)/floorplan.hash: FLOW_INPUTS   = $(FLOORPLAN_INPUTS)
 $(FLOW_STAMPS)/floorplan.hash: FLOW_SECTIONS = Design Floorplan Routing
 $(FLOW_STAMPS)/place.hash:     FLOW_INPUTS   = $(PLACE_INPUTS)
 $(FLOW_STAMPS)/place.hash:     FLOW_SECTIONS = Design Placement Routing
+$(FLOW_STAMPS)/cts.hash:       FLOW_INPUTS   = $(CTS_INPUTS)
+$(FLOW_STAMPS)/cts.hash:       FLOW_SECTIONS = Design Clock_tree Routing
+$(FLOW_STAMPS)/route.hash:     FLOW_INPUTS   = $(ROUTE_INPUTS)
+$(FLOW_STAMPS)/route.hash:     FLOW_SECTIONS = Design Clock_tree Routing Global_route
+$(FLOW_STAMPS)/finish.hash:    FLOW_INPUTS   = $(FINISH_INPUTS)
+$(FLOW_STAMPS)/finish.hash:    FLOW_SECTIONS = Design Routing Final_report
 
 FLOW_TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 
 # The lines of config.mk under the named section titles
 FLOW_CONFIG_SECTIONS = awk -v sections="$(FLOW_SECTIONS)" \
-  'BEGIN { split(sections, names, " "); for (n in names) wanted["\# " names[n]] = 1 } \
+  'BEGIN { split(sections, names, " "); for (n in names) { gsub("_", " ", names[n]); wanted["\# " names[n]] = 1 } } \
    /^\# [A-Z]/ && rule { keep = ($$0 in wanted) } { rule = /^\# ====/ } keep' $(FLOW_DIR)/config.mk
 
 # A stamp changes only when the content of its stage's inputs does, so a fresh
@@ -155,9 +172,46 @@ layout-image: $(DETAILED_ODB)
 # Clock tree, routing and finish
 # ==============================================================================
 
-.PHONY: final
-final: $(DETAILED_ODB)
-	$(ORFS_MAKE) do-cts do-route do-finish
+.PHONY: cts global_route route final
+cts: $(CTS_ODB)
+global_route: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_GDS)
+
+$(CTS_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/cts.hash
+	$(ORFS_MAKE_CORNERS) do-4_1_cts do-4_cts
+
+$(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
+	$(ORFS_MAKE_CORNERS) do-5_1_grt
+
+$(ROUTE_ODB): $(GRT_ODB)
+	$(ORFS_MAKE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/finish.hash
+	$(ORFS_MAKE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS_MAKE_CORNERS) do-gds
+
+# ==============================================================================
+# Reports of the built tree and the final layout
+# ==============================================================================
+
+# Insertion delay and skew at each corner, after the tree and on the final
+# database with its extracted parasitics.
+.PHONY: clock-report final-checks
+clock-report: $(CTS_ODB)
+	$(foreach corner,WC BC,$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report_cts_$(corner) CORNER=$(corner) SDC_MODE=func \
+	  CHECK_DATABASE=$(CTS_ODB) CHECK_SDC=$(FLOW_SDC)
+	)
+
+final-checks: $(FINAL_GDS)
+	$(foreach corner,WC TC BC,$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report_final_$(corner) CORNER=$(corner) SDC_MODE=func \
+	  CHECK_DATABASE=$(FINAL_ODB) CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef
+	)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk --odb $(FINAL_ODB)
 
 .PHONY: flow-clean
 flow-clean:
