@@ -82,3 +82,68 @@ ps.
 The smaller core shortened wires and gained 64 ps on the worst path. The tree
 and the root, which hold the FP32 adders, are within 31 ps. Hold at placement
 is met by 9.1 ps with an ideal clock.
+
+3 Registered broadcast (place-7a)
+=================================
+
+The third placement (place-7a, RTL and flow of commit 66ac863) carries two
+RTL changes made for the paths above. The line broadcast is registered once
+in front of the lane buffers, so that their 512-bit load starts at flops, and
+each lane and the cache walker decode their own copy of the dataflow select.
+In the same commit the flow-mode multicycle path on ``scan_en`` was removed,
+so the flow now times the scan-enable tree at the clock period. The project's
+reports gave the lines below.
+
+.. code-block:: text
+
+   standard cells         121096
+   scan flops             24856
+   clock gates            325
+   buffers                9455
+   SLVT share             5.6 %
+   cell area              18243 um2
+   utilization            46.1 %
+
+   func  worst slack max -113.46   tns max -14068.05   worst slack min 9.01
+   flow  worst slack max -113.46   tns max -84684.25   worst slack min 9.01
+
+=================== ========= ========== ===========
+Start, end          Endpoints Worst (ps) Total (ps)
+=================== ========= ========== ===========
+top, cache          344       -113.5     -9,623
+top, top            12        -81.4      -640
+distribution, lanes 45        -60.4      -887
+root, root          99        -48.2      -2,018
+top, root           5         -36.0      -110
+stationary, top     1         -35.2      -35
+tree, tree          56        -27.6      -467
+tree, root          24        -23.7      -277
+top, distribution   3         -5.9       -11
+=================== ========= ========== ===========
+
+The failing endpoints fell from 7,445 to 589 and the total from -1,037,096 ps
+to -14,068 ps. The worst path now starts at the walker's copy of the dataflow
+select, passes the fiber offset table and its 16-bit compare, and ends at a
+walker lane state. Synthesis built the 64-way offset read as a priority
+chain, three OA stages and four AO222 and AO21 pairs in series (400 ps). The next group starts at the fill
+FIFO's read pointer, which compares against every waiting reader and decides
+the location queue's pop and the clock-gate enables of its head pointers
+(-96 ps at the queue, -81 ps at a gate enable). The flow-mode total is larger
+because the scan-enable tree is now timed at 1 GHz.
+
+4 Clock tree of place-7a
+========================
+
+A clock tree was built on place-7a with the stock builder (BUFx12 buffers,
+clock wires estimated on M5, SRAM clock pins off the tree). The registers'
+clock arrivals lay between 449 and 574 ps (median 510 ps), while the 325
+clock gates' clock pins lay between 249 and 479 ps. A gate's clock pin is
+therefore about 250 ps ahead of the flops that it drives, and its enable has
+that much less time. The worst setup skew, 313 ps, was such a pair (a fill
+FIFO entry flop launching into a gate's enable). Setup repair started at
+-231 ps with 13,392 failing endpoints in the flow mode and was stopped. Two
+causes are addressed in the next run. Groups of fewer than 64 flops, 258 of
+the 317 gates with 5,601 flops, often have their enable at the end of deep
+control logic and are better served by an enable mux. The scan-enable tree,
+whose scan-enable pins failed by up to 120 ps, gets a fanout limit in the
+flow mode so that it is built as a tree from the start.
