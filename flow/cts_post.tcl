@@ -7,21 +7,34 @@
 # ------------------------------------------------------------------------------
 
 # Each SRAM clock pin joins the net of the nearest leaf buffer of the register
-# tree, so that the macro is clocked with the flops around it.
+# tree, so that the macro is clocked with the flops around it. Only buffers
+# reached from the clock port through buffers count, so that no SRAM lands
+# behind a clock gate.
 set leaf_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  foreach load [[$output getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK"} {
-      lappend leaf_buffers $inst
-      break
+set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set drives_flops 0
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} {
+      continue
     }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {[string match BUF* $master]} {
+      # The tree builder's dummy loads are buffers with no output net
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      set drives_flops 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$drives_flops && $driver ne "NULL"} {
+    lappend leaf_buffers [$driver getInst]
   }
 }
 if {[llength $leaf_buffers] == 0} {
