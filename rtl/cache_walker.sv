@@ -74,22 +74,19 @@ module cache_walker #(
     end
   end
 
-  // One decode of the index gives both ends of the fiber, so no adder sits in
-  // front of the offset mux. The index always comes from a register: IP keeps
-  // the next fiber's number, and a lane load registers its fiber number one
-  // cycle ahead of reading the offsets.
-  assign offset_index = mode_ip ? ip_next_fiber : {1'b0, load_index};
+  // Both ends of the fiber are read by index from two views of the offset
+  // table, one entry apart, so no adder sits in front of the offset mux and
+  // the read is a balanced tree. The index always comes from a register: IP
+  // keeps the next fiber's number, and a lane load registers its fiber number
+  // one cycle ahead of reading the offsets. Index 64 reads zero.
+  logic [63:0][15:0] offset_first;
+  logic [63:0][15:0] offset_second;
 
-  always_comb begin
-    fiber_start = 16'd0;
-    fiber_end   = 16'd0;
-    for (int f = 0; f < 64; f++) begin
-      if (offset_index == 7'(f)) begin
-        fiber_start = fiber_offset[f];
-        fiber_end   = fiber_offset[f + 1];
-      end
-    end
-  end
+  assign offset_index  = mode_ip ? ip_next_fiber : {1'b0, load_index};
+  assign offset_first  = fiber_offset[63:0];
+  assign offset_second = fiber_offset[64:1];
+  assign fiber_start   = offset_index[6] ? 16'd0 : offset_first[offset_index[5:0]];
+  assign fiber_end     = offset_index[6] ? 16'd0 : offset_second[offset_index[5:0]];
 
   // ---------------------------------------------------------------------------
   // IP walk: fibers 0 to N-1, then a pass marker, repeated
