@@ -10,10 +10,10 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
-# The copies of the dataflow select are kept apart, so that each is placed
-# beside its own loads instead of being merged back into one register.
+# Registers that the RTL copies for fanout (named *_copy) are kept apart, so
+# that each is placed beside its own loads instead of being merged back.
 yosys proc
-setattr -set keep 1 w:*cfg_dataflow_copy {%ci1:+$dff,$sdff,$dffe,$sdffe[Q]}
+setattr -set keep 1 w:*_copy {%ci1:+$dff,$sdff,$dffe,$sdffe[Q]}
 
 # The internal ABC pass is skipped, so that the single mapping below sees the
 # whole netlist with the slow-corner Liberty.
@@ -34,9 +34,12 @@ yosys rename -wire t:\$_*DFF*
 # Clock gates
 # ------------------------------------------------------------------------------
 
-# One ICG for each enable shared by at least four flops. SE is tied low here
-# and moved to scan_en by the scan insertion script after floorplan.
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# One ICG for each enable shared by at least 64 flops. SE is tied low here and
+# moved to scan_en by the scan insertion script after floorplan. The tree puts
+# each ICG's clock pin about 250 ps ahead of the flops that it gates, so a
+# smaller group, whose enable often comes from deep control logic, keeps its
+# enable in a mux instead.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 64
 
 # ------------------------------------------------------------------------------
 # Flops
