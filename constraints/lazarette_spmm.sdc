@@ -62,7 +62,11 @@ if {$sdc_mode eq "shift"} {
 
 # In the flow mode scan_en is free and timed as a west input at the clock
 # period, so that implementation sees the shift paths and buffers the
-# scan-enable tree without an exception.
+# scan-enable tree without an exception. The fanout limit makes the flow build
+# that tree, which reaches every scan flop, from the start.
+if {$sdc_mode eq "flow"} {
+  set_max_fanout 24 [current_design]
+}
 
 # ==============================================================================
 # Ports
