@@ -39,7 +39,6 @@ module fill_fifo (
   logic [6:0] read_pointer;
 
   assign push_index    = write_pointer[5:0];
-  assign head_index    = read_pointer[5:0];
   assign count         = write_pointer - read_pointer;
   assign request_valid = request_pointer != write_pointer;
   assign fill_expected = read_pointer != request_pointer;
@@ -59,6 +58,21 @@ module fill_fifo (
       if (fill_pop) begin
         read_pointer <= read_pointer + 7'd1;
       end
+    end
+  end
+
+  // The head index that waiting readers compare against is a copy of the read
+  // pointer, kept apart by synthesis, so that the pointer's own fanout to the
+  // head mux stays off the readers' forward decision.
+  logic [5:0] head_index_copy;
+
+  assign head_index = head_index_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_index_copy <= 6'd0;
+    end else if (fill_pop) begin
+      head_index_copy <= head_index_copy + 6'd1;
     end
   end
 

@@ -326,11 +326,20 @@ module stationary_chunker #(
     // -----------------------------------------------------------------------
     // Bounds error
     // -----------------------------------------------------------------------
+
+    // The drop is registered once before it reaches the error flop, which
+    // sits beside the configuration registers. The error is sticky and is
+    // reported at the end of the layer, so the extra cycle changes nothing
+    // that software sees.
+    logic drop_seen;
+
     always_ff @(posedge clk) begin
         if (rst) begin
+            drop_seen   <= 1'b0;
             bound_error <= 1'b0;
         end else begin
-            bound_error <= (load_valid & (load_drop != '0)) | (word_valid & (drop_low | drop_high));
+            drop_seen   <= (load_valid & (load_drop != '0)) | (word_valid & (drop_low | drop_high));
+            bound_error <= drop_seen;
         end
     end
 
