@@ -54,8 +54,9 @@ export ADDER_MAP_FILE =
 # Core width and height in um. The script snaps them to the row and track
 # grids and derives the die from them. The outline holds the placed cells,
 # taps and macros at the target utilization ('floorplan.py size' on a placed
-# database gives it); 346 x 173 is from the six-lane placement.
-export CORE_SIZE          = 346 173
+# database gives it); 353 x 177 is from placement place-8a, whose cells filled
+# 48.0% of the earlier 346 x 173.
+export CORE_SIZE          = 353 177
 export UTILIZATION_TARGET = 46
 OUTLINE := $(shell $(FLOW_DIR)/floorplan.py outline $(CORE_SIZE))
 export DIE_AREA  = $(wordlist 1,4,$(OUTLINE))
