@@ -12,6 +12,7 @@ all: place
 
 include model/model.mk
 include tb/tb.mk
+include tb/gate.mk
 include flow/flow.mk
 
 # ---------------------------------------------------------------------------
@@ -28,5 +29,12 @@ signoff-early: ci-place
 # ---------------------------------------------------------------------------
 # Full sign-off, outside CI
 # ---------------------------------------------------------------------------
-signoff: final
+# The project's own checks of the final layout run first: the scan shift
+# through every chain, the four-state run after reset, and the clock,
+# floorplan and pin reports of flow/flow.mk.
+.PHONY: own-checks
+own-checks: final
+	$(MAKE) scan-sim xprop-sim final-checks
+
+signoff: final own-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_J)
