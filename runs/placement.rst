@@ -147,3 +147,48 @@ the 317 gates with 5,601 flops, often have their enable at the end of deep
 control logic and are better served by an enable mux. The scan-enable tree,
 whose scan-enable pins failed by up to 120 ps, gets a fanout limit in the
 flow mode so that it is built as a tree from the start.
+
+5 Walker read, fewer clock gates (place-8a)
+===========================================
+
+place-8a (flow and RTL of commit 322a2e8, core 346 x 173 um) took three
+changes from the two records above. The walker reads its fiber offsets by
+index, which synthesis builds as a balanced mux. Synthesis gates a clock only
+for an enable shared by 64 flops or more, which removed 258 of the 325 gates
+and added an enable mux to 5,601 flops. The flow mode sets a fanout limit of
+24, so that the scan-enable tree is buffered from the start.
+
+.. code-block:: text
+
+   synthesis              133725 cells   26352 um2
+   standard cells         134050
+   scan flops             24856
+   clock gates            67
+   buffers                10833
+   SLVT share             5.3 %
+   cell area              19430 um2
+   utilization            48.0 %
+
+   func  worst slack max -64.29   tns max -2496.89    worst slack min 8.03
+   flow  worst slack max -64.29   tns max -12656.35   worst slack min 8.03
+
+====================== ========= ========== ==========
+Start, end             Endpoints Worst (ps) Total (ps)
+====================== ========= ========== ==========
+stationary, top        1         -64.3      -64
+top, cache             100       -52.7      -2,054
+distribution, lanes    32        -30.8      -350
+top, lanes             3         -12.1      -25
+stationary, stationary 3         -1.7       -3
+top, distribution      1         -0.3       -0
+====================== ========= ========== ==========
+
+The worst path is the stationary bound check, a 16-bit ripple compare of
+twelve MAJ stages that ends at the sticky error flop beside the configuration
+registers. The next group starts at the fill FIFO's read pointer, which
+reaches every waiting reader's compare through four buffer stages (240 ps)
+before the location queue's pop logic. Both were changed in the RTL for the
+next run: the drop is registered once in the chunker, and the readers compare
+against a copy of the pointer. The cells filled 48.0% of the core, so the
+outline at 46% was derived from this placement (``floorplan.py size``) as
+353 x 177 um.
