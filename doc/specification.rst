@@ -257,9 +257,11 @@ line a cycle, as section 3 explains.
 The first core estimate was 6,000 um2 of cells (52,000 cells at about 0.115
 um2) and 9,069 um2 of macros, which at 46% utilization gives 32,800 um2, or a
 core of about 256 x 128 um. The first synthesis measured about four times
-that logic (``runs/sizing.rst``). The six-lane placement then filled a core of
-346 x 173 um to 46% (``runs/placement.rst``), still 2:1 with the long side
-east-west, and the regions below are scaled with it. The outline is set from the measured placed area at RTL
+that logic (``runs/sizing.rst``). The six-lane placement place-8a measured
+19,430 um2 of standard cells with 9,069 um2 of macros, 48.0% of a core of 346 x
+173 um (``runs/placement.rst``). At 46% this gives a core of 353 x 177 um and
+a die of 357.3 x 181.4 um, still 2:1 with the long side east-west, which the
+flow sets. The regions below are scaled with it. The outline is fixed at RTL
 freeze and never grows after it.
 
 Data flows west to east, and the floorplan follows it in five regions.
@@ -314,6 +316,15 @@ SRAM clock-to-output (218 ps typical, 240 ps derated) is followed by a
 register before any logic. Flops and clock buffers are LVT, and SLVT is held
 to 28% of the cells. In ``shift`` the period is 10 ns, and the ports are held
 to 40% of it (50% on the east edge).
+
+The clock tree is built from the ``clk`` port with BUFx12 buffers. The SRAM
+clock pins are taken off the clock net before the tree is built and hung on
+the nearest leaf of the ungated register tree afterwards, so that each macro
+is clocked with the flops that it exchanges data with. Clock gates serve only
+enables shared by 64 flops or more (the lane buffers and other wide
+registers), because a gate's clock pin sits well ahead of its flops in the
+tree and its enable loses that time. The block is one flat level with no
+hardened partitions, so timing across a hierarchy does not apply.
 
 10 Power
 ========

@@ -192,3 +192,41 @@ next run: the drop is registered once in the chunker, and the readers compare
 against a copy of the pointer. The cells filled 48.0% of the core, so the
 outline at 46% was derived from this placement (``floorplan.py size``) as
 353 x 177 um.
+
+6 Placement at the set outline (place-8b)
+=========================================
+
+place-8b (commit a06d52e, core 353 x 177 um, die 357.3 x 181.4 um) carries
+the registered bound check and the copied fill FIFO head index. It meets the
+placed timing target of -50 ps.
+
+.. code-block:: text
+
+   synthesis              133565 cells   26315 um2
+   standard cells         134907
+   scan flops             24863
+   clock gates            67
+   buffers                11800
+   tap cells              8001
+   SLVT share             4.5 %
+   cell area              19499 um2
+   macro area             9069 um2
+   core area              62513 um2
+   utilization            46.1 %
+
+   func  worst slack max -46.62   tns max -2415.62   worst slack min 8.20
+
+===================== ========= ========== ==========
+Start, end            Endpoints Worst (ps) Total (ps)
+===================== ========= ========== ==========
+top, cache            107       -46.6      -2,118
+top, lanes            15        -41.8      -198
+top, distribution     2         -29.8      -53
+root, top             6         -10.9      -45
+cache, cache          3         -0.7       -2
+===================== ========= ========== ==========
+
+The worst path still starts at the fill FIFO's read pointer, now through its
+compare with the request pointer (whether a fill is expected) into the
+location queue's pop logic. It is left to timing repair after the clock
+tree.
