@@ -22,6 +22,17 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # Clock pin groups
 # ------------------------------------------------------------------------------
 
+# A built tree leaves only buffers on the port's net.
+set port_sinks 0
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    incr port_sinks
+  }
+}
+if {$port_sinks > 0} {
+  error "clock_report: the clock port drives $port_sinks pins other than buffers, so the tree is not built"
+}
+
 set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
 set sram_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name =~ *clk"]
 
@@ -87,4 +98,4 @@ foreach {group pins} [list registers $register_pins "port registers" $port_pins 
 }
 
 puts ""
-report_clock_skew -clock clk
+report_clock_skew

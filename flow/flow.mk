@@ -199,19 +199,43 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 # Insertion delay and skew at each corner, after the tree and on the final
 # database with its extracted parasitics.
+# One corner a session: stage, corner, database, parasitics
+define clock_report_run
+	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(1)_$(2) \
+	  CORNER=$(2) SDC_MODE=func CHECK_DATABASE=$(3) CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(4)
+
+endef
+
 .PHONY: clock-report final-checks
 clock-report: $(CTS_ODB)
-	$(foreach corner,WC BC,$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_report_cts_$(corner) CORNER=$(corner) SDC_MODE=func \
-	  CHECK_DATABASE=$(CTS_ODB) CHECK_SDC=$(FLOW_SDC)
-	)
+	$(foreach corner,WC BC,$(call clock_report_run,cts,$(corner),$(CTS_ODB),))
 
 final-checks: $(FINAL_GDS)
-	$(foreach corner,WC TC BC,$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_report_final_$(corner) CORNER=$(corner) SDC_MODE=func \
-	  CHECK_DATABASE=$(FINAL_ODB) CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef
-	)
+	$(foreach corner,WC TC BC,$(call clock_report_run,final,$(corner),$(FINAL_ODB),$(FLOW_RESULTS)/6_final.spef))
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk --odb $(FINAL_ODB)
+
+# Each of the project's own layout checks must fail on a planted fault: a
+# turned macro, SLVT cells over the limit and a broken scan chain for the
+# floorplan check, and a database without a tree for the clock report.
+FLOW_FAULTS := turned_macro slvt_cells broken_chain
+
+.PHONY: own-checks-bad
+own-checks-bad: $(DETAILED_ODB)
+	@mkdir -p $(FLOW_BUILD)/faults
+	@for fault in $(FLOW_FAULTS); do \
+	  python3 $(FLOW_ROOT)/scripts/plant_fault.py $$fault $(DETAILED_ODB) $(FLOW_BUILD)/faults/$$fault.odb || exit 1; \
+	  if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --config $(FLOW_DIR)/config.mk \
+	       --odb $(FLOW_BUILD)/faults/$$fault.odb > $(FLOW_BUILD)/faults/$$fault.log 2>&1; then \
+	    echo "own-checks-bad: FAIL, check_floorplan passed with $$fault"; exit 1; \
+	  fi; \
+	  grep VIOLATION $(FLOW_BUILD)/faults/$$fault.log | head -n 1; \
+	done
+	@if $(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault \
+	     SDC_MODE=func CHECK_DATABASE=$(DETAILED_ODB) CHECK_SDC=$(FLOW_SDC) > $(FLOW_BUILD)/faults/clock.log 2>&1; then \
+	  echo "own-checks-bad: FAIL, clock_report passed on a database without a tree"; exit 1; \
+	fi
+	@grep -m 1 "the tree is not built" $(FLOW_BUILD)/faults/clock.log
+	@echo "own-checks-bad: every planted fault failed its check"
 
 .PHONY: flow-clean
 flow-clean:

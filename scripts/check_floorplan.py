@@ -27,6 +27,8 @@ FLUSH_TOLERANCE = plan.LATTICE_Y
 CHAIN_SPREAD = 1
 
 ALLOWED_ORIENTATIONS = {"R0", "MY"}
+# SLVT cells as a share of the standard cells, taps and fill aside
+SLVT_LIMIT = 28.0
 
 
 class Check:
@@ -65,6 +67,21 @@ class Check:
         self.notes.append(f"utilization {percent:.1f} % (target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
         if abs(percent - target) > UTILIZATION_TOLERANCE:
             self.fail(f"utilization {percent:.1f} % is outside {target:.0f} +- {UTILIZATION_TOLERANCE:.0f} %")
+
+    def slvt_share(self):
+        cells = 0
+        slvt = 0
+        for inst in self.block.getInsts():
+            master = inst.getMaster()
+            name = master.getName()
+            if master.isBlock() or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            cells += 1
+            slvt += name.endswith("_SL")
+        percent = 100.0 * slvt / max(cells, 1)
+        self.notes.append(f"SLVT share {percent:.1f} % of {cells} cells (limit {SLVT_LIMIT:.0f})")
+        if percent > SLVT_LIMIT:
+            self.fail(f"SLVT share {percent:.1f} % is over {SLVT_LIMIT:.0f} %")
 
     # --------------------------------------------------------------------------
     # Macros
@@ -348,6 +365,7 @@ def main():
     odb.read_db(db, args.database)
     check = Check(db.getChip().getBlock(), read_settings(args.config))
     check.utilization()
+    check.slvt_share()
     check.macro_placement()
     check.channels()
     check.ports()
