@@ -30,6 +30,11 @@ are accepted, and the count is the one whose cell count comes nearest to
 ``LANES`` is 6 (``runs/sizing.rst``). Every memory is a kit macro of the size
 given in section 4 at every lane count.
 
+The RTL is frozen at commit 7ad6ca3, the RTL of the first pass to GDS. From
+then on, coverage runs in CI with the bench and the mutants, and an RTL change
+needs a reason from a report, the review or a failing test, recorded in its
+commit.
+
 2 Dataflows
 ===========
 

@@ -1,0 +1,93 @@
+.. ---------------------------------------------------------------------------
+.. first_pass.rst : first pass from placement through the clock tree
+.. ---------------------------------------------------------------------------
+
+==========================================
+First pass: clock tree and global route
+==========================================
+
+1 Run
+=====
+
+Run pass-1 takes placement place-8b (RTL and flow of commit a06d52e, core 353
+x 177 um) on through ``make final``: the clock tree with the SRAM clock pins
+hung on the register tree (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``), setup
+repair on the worst 5% of failing endpoints and hold repair on every endpoint
+at SS and FF together, then global route, detailed route, fill and GDS. The
+figures below are the tool's own lines and the project's clock report
+(``make clock-report``), which times one corner a session with placement
+parasitics.
+
+2 Clock tree
+============
+
+The tree took 20 minutes, 18 of them in repair. Setup repair started at
+-28.9 ps with 2,830 failing endpoints in the flow mode (``scan_en`` free) and
+ended at -13.8 ps with 7 endpoints, after resizing 1,444 instances (1,208 of
+them to another Vt), 45 new buffers and one clone.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2830 endpoints with setup violations.
+       final |       3 |    1444 |       45 |      1 |    13 |    +0.0% |  -13.777 |     -112.6 |      -20.5 |      7 |
+   [INFO RSZ-0046] Found 13018 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -219.529 | -183995.125 | u_cache.g_bank[1].u_data_ram.u_macro/wd_in[1]
+       final |       0 |    1179 |            0 |    +4.0% | -192.494 | -107686.430 | u_cache.g_bank[1].u_data_ram.u_macro/wd_in[1]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The clock report of the tree (``4_cts.odb``) is below. Skew is the spread of
+the arrivals in each group, and the last column is the largest distance from
+the registers' mean arrival.
+
+.. code-block:: text
+
+   corner WC     pins    min ps   mean ps    max ps   skew ps from mean ps
+   registers    24863     393.2     477.2     546.6     153.4         84.0
+   port regs      693     432.1     499.3     544.9     112.8         67.7
+   SRAM clocks     11     489.2     549.6     646.7     157.5        169.5
+
+   corner BC     pins    min ps   mean ps    max ps   skew ps from mean ps
+   registers    24863     255.3     295.9     350.4      95.1         54.5
+   port regs      693     278.3     312.1     350.4      72.0         54.5
+   SRAM clocks     11     300.3     356.3     446.7     146.4        150.8
+
+Hold at the fast corner after repair, grouped by endpoint (one corner loaded,
+placement parasitics, mode ``flow``), is below. Setup at that corner had 197
+ps to spare.
+
+================================ ========= ==========
+Endpoint                         Endpoints Worst (ps)
+================================ ========= ==========
+SRAM write data (``wd_in``)      828       -191.1
+Flop data (D)                    540       -84.6
+Scan input (SI)                  1,182     -65.7
+SRAM enable and addresses        12        -16.0
+Scan enable (SE)                 1         -4.1
+================================ ========= ==========
+
+The SRAM clock pins were each hung on the nearest leaf of the ungated
+register tree, which lay up to 106 um from a cache bank, because the flops
+around the banks are mostly behind clock gates. The long stub into the 25 fF
+clock pin made the banks' clock 70 to 170 ps later than the registers' mean,
+so the write data, launched by flops near the early end of the tree and
+passing only an inverter, misses the macro's 50 ps hold by up to 191 ps. The
+register tree itself spreads by 153 ps at SS, and the flop and scan hold
+misses come from that spread.
+
+Trials on the same placement, outside the flow (clock tree alone, SRAM pins
+hung, timing at FF with no repair), tried two changes to the hanging. A
+buffer of its own beside each SRAM clock pin, fed from the nearest leaf, put
+the cache banks at 389 to 424 ps at FF (register mean 323 ps) with the worst
+hold at -160 ps, so the stub alone was not the cause. Choosing,
+for each pin, the tree net whose arrival plus wire and buffer comes nearest
+the mean put every SRAM within 50 ps of the mean (worst hold -107 ps) when
+nets up to 260 um away were allowed, and left one bank 100 ps late when the
+reach was held to 80 um. The second pass needs the clock to reach the cache
+banks early, either from a tree net chosen by arrival with a buffered route
+or from a branch built for them.
+
+3 Global route
+==============
+
+Global route started after 18 minutes of pin access and needed extra
+iterations to remove overflow.

@@ -10,8 +10,9 @@ with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 ![Placed layout](runs/layout_placed.png)
 
 The design is **not signed off**. It is placed at 1.0 GHz on its designed
-floorplan within the placed timing target. Clock tree, routing, GDS and the
-full sign-off run are the next work.
+floorplan within the placed timing target, and the RTL is frozen at commit
+`7ad6ca3`. The first pass has built the clock tree (`runs/first_pass.rst`);
+routing, GDS and the full sign-off run follow.
 
 ## Targets and results
 
@@ -34,6 +35,9 @@ same RTL (`runs/placement.rst`).
 | Utilization | 46% | 46.1% after detailed placement | place-8b |
 | Outline | about 2:1, long side east-west | core 352.9 x 177.1 um, die 357.3 x 181.4 um | place-8b |
 | SLVT share | at most 28% of cells | 4.5% | place-8b |
+| Setup after the clock tree, SS and FF repaired together | met | -13.8 ps, 7 endpoints (flow mode, placement parasitics) | pass-1 |
+| Hold after the clock tree | met | **-192 ps (open)**, 828 SRAM write-data pins and 1,722 flop and scan inputs at FF | pass-1 |
+| Clock arrival at port registers | near the mean (sign-off `clocks`: 5% of the period or 30 ps at ASAP7) | **within 68 ps at SS, 55 ps at FF (open)**, placement parasitics | pass-1 |
 | Signals to M7, power on M8 and M9 | M7, M9 | set in the flow, not routed yet | none |
 | Setup and hold at SS and FF with extracted parasitics | met | not run | none |
 | Static IR drop per rail | within 3% | not run | none |
@@ -47,18 +51,20 @@ ten macros; the self-checking bench, whose twelve runs pass with coverage and
 mutants; the lane count; constraints for `func` and `shift`, with no
 exception in the flow mode; the floorplan, pin, power-grid and scan scripts;
 the flow through detailed placement within the placed timing target, with the
-outline derived from the placed area at 46% and set; the clock-tree, routing
-and GDS stages as make targets; the gate-level scan shift and four-state
-simulations (run on a placed netlist so far); CI.
+outline derived from the placed area at 46% and set; the RTL freeze at
+`7ad6ca3`, after which coverage runs in CI; the clock-tree, routing and GDS
+stages as make targets; the clock report and the floorplan, SLVT and scan
+checks, each shown failing on a planted fault (`make own-checks-bad`); the
+gate-level scan shift and four-state simulations (run on a placed netlist so
+far); CI.
 
 Open, in the order of the work:
 
-* The first pass through clock tree, routing and GDS, and the full sign-off
-  run in both modes at every corner (items in `signoff/pending`). The clock
-  tree of the first placements put each clock gate's clock pin about 250 ps
-  ahead of its flops (`runs/placement.rst`), so the gating checks of the 67
-  remaining gates are the first thing to watch.
-* RTL freeze.
+* Routing, GDS and the full sign-off run in both modes at every corner
+  (items in `signoff/pending`).
+* Hold after the clock tree: the cache banks' clock pins hang on leaves up to
+  106 um away and arrive 70 to 170 ps after the registers' mean, and the
+  register tree spreads by 153 ps at SS (`runs/first_pass.rst`).
 * Known weaknesses listed in `runs/function.rst`: mutants that no legal test
   reaches (a replacement-order bit, a forwarding shortcut that changes only
   timing, a walker clear that a reset always repeats), and the OP product
