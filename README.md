@@ -11,8 +11,9 @@ with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 
 The design is **not signed off**. It is placed at 1.0 GHz on its designed
 floorplan within the placed timing target, and the RTL is frozen at commit
-`7ad6ca3`. The first pass has built the clock tree (`runs/first_pass.rst`);
-routing, GDS and the full sign-off run follow.
+`7ad6ca3`. The first pass has built the clock tree and routed globally with no
+overflow (`runs/first_pass.rst`); detailed routing, GDS and the full sign-off
+run follow.
 
 ## Targets and results
 
@@ -38,7 +39,8 @@ same RTL (`runs/placement.rst`).
 | Setup after the clock tree, SS and FF repaired together | met | -13.8 ps, 7 endpoints (flow mode, placement parasitics) | pass-1 |
 | Hold after the clock tree | met | **-192 ps (open)**, 828 SRAM write-data pins and 1,722 flop and scan inputs at FF | pass-1 |
 | Clock arrival at port registers | near the mean (sign-off `clocks`: 5% of the period or 30 ps at ASAP7) | **within 68 ps at SS, 55 ps at FF (open)**, placement parasitics | pass-1 |
-| Signals to M7, power on M8 and M9 | M7, M9 | set in the flow, not routed yet | none |
+| Signals to M7, power on M8 and M9 | M7, M9 | global route on M2 to M7, no overflow (M2 37%, M3 33%) | pass-1 |
+| Setup with global-route parasitics | met | **-110 ps (open)**, flow mode, repair at global route left out | pass-1 |
 | Setup and hold at SS and FF with extracted parasitics | met | not run | none |
 | Static IR drop per rail | within 3% | not run | none |
 | DRC and LVS | clean | not run | none |
