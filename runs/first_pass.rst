@@ -86,6 +86,19 @@ reach was held to 80 um. The second pass needs the clock to reach the cache
 banks early, either from a tree net chosen by arrival with a buffered route
 or from a branch built for them.
 
+Three settings of the tree builder were tried the same way (tree alone, SS,
+arrivals at the register clock pins, SRAM pins off the tree). None moved the
+clock gates' clock pins, which stay 230 to 260 ps ahead of the flops.
+
+================================= ======= ======= ======= ======= ===========
+Setting                           Min ps  P10 ps  Median  P90 ps  Max ps
+================================= ======= ======= ======= ======= ===========
+BUFx12 (the flow's)               406.1   450.4   476.6   511.4   546.5
+BUFx12, -balance_levels           406.1   450.4   476.6   511.4   546.5
+BUFx12, clusters of 20 in 40 um   389.8   458.6   480.5   518.7   543.5
+BUFx16f                           396.4   435.0   464.9   488.0   516.5
+================================= ======= ======= ======= ======= ===========
+
 3 Global route
 ==============
 
