@@ -22,7 +22,7 @@ place-6b  4e13b65 6       detailed place   -216.7   -1,037,096  9.1   -        -
 place-7a  66ac863 6       detailed place   -113.5   -14,068     9.0   -        -    18,243    ``placement.rst``
 place-8a  322a2e8 6       detailed place   -64.3    -2,497      8.0   -        -    19,430    ``placement.rst``
 place-8b  a06d52e 6       detailed place   -46.6    -2,416      8.2   -        -    19,499    ``placement.rst``
-pass-1    a06d52e 6       global route     -109.9   -           -192  0        -    -         ``first_pass.rst``
+pass-1    a06d52e 6       detailed route   -109.9   -           -192  0        -    -         ``first_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -30,6 +30,7 @@ The commit is that of the RTL. The flow of place-6a is that of commit
 173 um), of place-7a and place-8a that of their own commits (same core), and
 of place-8b and pass-1 that of their own commit (core 353 x 177 um). The WNS
 of pass-1 is the flow mode's with global-route parasitics, and its hold is
-the fast corner's after the tree's repair. The synthesis areas are Yosys's,
+the fast corner's after the tree's repair. Its detailed route was killed out
+of memory, so it has no DRC count. The synthesis areas are Yosys's,
 and the placed area is the project's cell report of the placed database, so
 the two are not directly comparable.

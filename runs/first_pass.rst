@@ -104,3 +104,32 @@ BUFx16f                           396.4   435.0   464.9   488.0   516.5
 
 Global route started after 18 minutes of pin access and needed extra
 iterations to remove overflow.
+
+4 Detailed route
+================
+
+Detailed routing with 8 threads began with 19 minutes of pin access and was
+killed by the kernel's out-of-memory handler 72 minutes in, at 70% of the
+first iteration. The process held 49 GB (the machine has 47 GB and no swap).
+Its own lines are below.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:19, memory = 16797.62 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:09:38, memory = 32207.12 (MB).
+       Completing 30% with 10680 violations.
+       elapsed time = 00:15:15, memory = 37189.84 (MB).
+       Completing 50% with 21474 violations.
+       elapsed time = 00:27:06, memory = 40456.85 (MB).
+       Completing 70% with 21490 violations.
+       elapsed time = 00:43:12, memory = 42180.54 (MB).
+   Command terminated by signal 9
+   Elapsed time: 1:11:42[h:]min:sec. CPU time: user 31133.01 sys 903.24 (744%). Peak memory: 48986228KB.
+
+The violations arrived in two steps of about 10,700, each within one tenth of
+the workers, which points at two regions rather than a spread of small
+conflicts. No fill, GDS or sign-off run exists from this pass, so
+``signoff/pending`` has no rows from it yet.

@@ -12,8 +12,9 @@ with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 The design is **not signed off**. It is placed at 1.0 GHz on its designed
 floorplan within the placed timing target, and the RTL is frozen at commit
 `7ad6ca3`. The first pass has built the clock tree and routed globally with no
-overflow (`runs/first_pass.rst`); detailed routing, GDS and the full sign-off
-run follow.
+overflow, but its detailed route ran out of memory at 49 GB, 70% through the
+first iteration (`runs/first_pass.rst`), so no GDS and no full sign-off run
+exist yet.
 
 ## Targets and results
 
@@ -43,6 +44,7 @@ same RTL (`runs/placement.rst`).
 | Setup with global-route parasitics | met | **-110 ps (open)**, flow mode, repair at global route left out | pass-1 |
 | Setup and hold at SS and FF with extracted parasitics | met | not run | none |
 | Static IR drop per rail | within 3% | not run | none |
+| Detailed route | no violation | **killed out of memory at 49 GB, 70% of the first iteration (open)** | pass-1 |
 | DRC and LVS | clean | not run | none |
 
 ## Status
@@ -62,8 +64,10 @@ far); CI.
 
 Open, in the order of the work:
 
-* Routing, GDS and the full sign-off run in both modes at every corner
-  (items in `signoff/pending`).
+* Detailed routing, GDS and the full sign-off run in both modes at every
+  corner (items in `signoff/pending`). Detailed routing with 8 threads needs
+  more than the machine's 47 GB; the two regions where about 10,700
+  violations each appeared in the first iteration are to be found first.
 * Hold after the clock tree: the cache banks' clock pins hang on leaves up to
   106 um away and arrive 70 to 170 ps after the registers' mean, and the
   register tree spreads by 153 ps at SS (`runs/first_pass.rst`).
