@@ -91,6 +91,8 @@ Python 3 and GNU make.
 | `make synth`, `make floorplan`, `make place` | The flow stages, redone when their inputs' content changes |
 | `make cts`, `make route`, `make final` | Clock tree, detailed route, and fill, final report and GDS |
 | `make scan-sim`, `make xprop-sim` | Scan shift through every chain, and the four-state run after reset, on the final netlist (`tb/gate/README.rst`) |
+| `make clock-report`, `make check-floorplan` | Insertion delay and skew of the built tree at SS and FF; the floorplan, SLVT, pin, macro and scan check of the placed database |
+| `make own-checks-bad` | Plants a fault for each of the project's own layout checks and passes only when every check fails |
 | `make signoff` | The full flow to GDS, the project's own checks and the whole sign-off run, outside CI |
 
 `build/` holds every result and may be a link to a cache folder. The
