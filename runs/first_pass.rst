@@ -131,5 +131,23 @@ Its own lines are below.
 
 The violations arrived in two steps of about 10,700, each within one tenth of
 the workers, which points at two regions rather than a spread of small
-conflicts. No fill, GDS or sign-off run exists from this pass, so
+conflicts.
+
+To see whether the memory follows the thread count, the same route was
+started again with 4 threads and stopped at 20% of its first iteration
+(``build/flow``, outside ``make``). Its memory matched the 8-thread run at
+each step, so it follows the routed area, and fewer threads will not bring
+the route within the machine.
+
+========= ========================= =========================
+Progress  8 threads                 4 threads
+========= ========================= =========================
+10%       16.8 GB after 4.3 minutes 15.9 GB after 7.9 minutes
+20%       32.2 GB after 9.6 minutes 31.5 GB after 17.8 minutes
+========= ========================= =========================
+
+The next pass must find what the router keeps for each routed region (the
+power grid's straps and vias over the macros, and the pin-dense channels
+between the cache banks, are the first suspects) before a full route is
+tried again. No fill, GDS or sign-off run exists from this pass, so
 ``signoff/pending`` has no rows from it yet.
