@@ -21,7 +21,8 @@ exist yet.
 The bench figures come from `signoff run --only lock,design,bench,mutants,coverage`
 on the RTL of commit `7ad6ca3` (`runs/function.rst` lists the survivors), and
 the placement figures from run place-8b, the flow of commit `a06d52e` on the
-same RTL (`runs/placement.rst`).
+same RTL (`runs/placement.rst`). The pass-1 figures come from the same run
+carried on through the clock tree and global route (`runs/first_pass.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,9 +66,11 @@ far); CI.
 Open, in the order of the work:
 
 * Detailed routing, GDS and the full sign-off run in both modes at every
-  corner (items in `signoff/pending`). Detailed routing with 8 threads needs
-  more than the machine's 47 GB; the two regions where about 10,700
-  violations each appeared in the first iteration are to be found first.
+  corner (items in `signoff/pending`). Detailed routing needs more than the
+  machine's 47 GB with 8 threads and with 4, since its memory follows the
+  routed area; what it keeps per region, and the two regions where about
+  10,700 violations each appeared in the first iteration, are to be found
+  first.
 * Hold after the clock tree: the cache banks' clock pins hang on leaves up to
   106 um away and arrive 70 to 170 ps after the registers' mean, and the
   register tree spreads by 153 ps at SS (`runs/first_pass.rst`).
