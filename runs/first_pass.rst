@@ -99,6 +99,29 @@ BUFx12, clusters of 20 in 40 um   389.8   458.6   480.5   518.7   543.5
 BUFx16f                           396.4   435.0   464.9   488.0   516.5
 ================================= ======= ======= ======= ======= ===========
 
+The netlist of the tree (``4_cts.odb``, 164,465 instances with the clock
+buffers and 1,179 hold buffers) was written out and run through the
+project's gate-level simulations. Both passed.
+
+.. code-block:: text
+
+   make scan-sim NETLIST=build/gate/cts/4_cts.v CHAINS=build/gate/cts/scan_chains.txt
+   chain  0  scan_in[0] scan_out[0]  length 1553  measured 1553  inverting yes  pass
+   chain  1  scan_in[1] scan_out[1]  length 1554  measured 1554  inverting no   pass
+   ...        (chains 2 to 15 alike, 1554 flops, not inverting)
+   measured lengths 1553 to 1554, spread 1, limit 15
+   SCAN PASS
+
+   make xprop-sim NETLIST=build/gate/cts/4_cts.v
+   unknown control bits before reset: 9 of 9
+   clock gates with an unknown enable at edges -1 to 50: 0
+   unknown bits at the last edge: w_req_data 0 of 64, e_out_data 0 of 128, scan_out 4 of 16 (x11xx11111111x11)
+   XPROP PASS
+
+No control output was unknown at any edge after reset. Four ``scan_out`` bits
+stay unknown in the functional mode, where each is a chain's last flop,
+which has no reset, and is read only while ``scan_en`` is 1.
+
 3 Global route
 ==============
 

@@ -60,8 +60,8 @@ outline derived from the placed area at 46% and set; the RTL freeze at
 `7ad6ca3`, after which coverage runs in CI; the clock-tree, routing and GDS
 stages as make targets; the clock report and the floorplan, SLVT and scan
 checks, each shown failing on a planted fault (`make own-checks-bad`); the
-gate-level scan shift and four-state simulations (run on a placed netlist so
-far); CI.
+gate-level scan shift and four-state simulations, which pass on the netlist
+of pass-1's clock tree; CI.
 
 Open, in the order of the work:
 
