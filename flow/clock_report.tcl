@@ -2,21 +2,7 @@
 # clock_report.tcl: insertion delay and skew of the built clock tree
 # ==============================================================================
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CHECK_DATABASE)
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+source [file join [file dirname [info script]] check_session.tcl]
 
 # ------------------------------------------------------------------------------
 # Clock pin groups
@@ -83,7 +69,7 @@ if {$register_max <= 0.0} {
   error "clock_report: registers have no clock insertion delay, so the tree is not built"
 }
 
-puts "Clock tree of [file tail $::env(CHECK_DATABASE)], corner $::env(CORNER), mode $::env(SDC_MODE), $parasitics"
+puts "Clock tree of [file tail $::env(CHECK_DATABASE)], corner $::env(CORNER), mode $::env(SDC_MODE), $::parasitics"
 puts [format "%-18s %7s %9s %9s %9s %9s %12s" group pins "min ps" "mean ps" "max ps" "skew ps" "from mean ps"]
 foreach {group pins} [list registers $register_pins "port registers" $port_pins "SRAM clock pins" $sram_pins] {
   if {[llength $pins] == 0} {

@@ -62,7 +62,7 @@ SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/rtl_files.py $(FLOW_DIR)
                     $(FLOW_DIR)/report_cells.tcl
 FLOORPLAN_INPUTS := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py pins.tcl scan_insert.tcl pdn.tcl)
 PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl global_connect.tcl)
-CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl global_connect.tcl)
+CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl sram_clock.tcl global_connect.tcl)
 ROUTE_INPUTS     := $(FLOW_SDC)
 FINISH_INPUTS    := $(FLOW_SDC) $(FLOW_DIR)/layer_rc.tcl
 
@@ -206,9 +206,20 @@ define clock_report_run
 
 endef
 
-.PHONY: clock-report final-checks
+# Failing hold endpoints by kind at the fast corner, in the func and flow
+# modes, on the built tree with placement parasitics.
+define hold_report_run
+	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/report_hold.tcl RUN_LOG_NAME_STEM=report_hold_$(1)_$(2) \
+	  CORNER=BC SDC_MODE=$(2) CHECK_DATABASE=$(3) CHECK_SDC=$(FLOW_SDC)
+
+endef
+
+.PHONY: clock-report hold-report final-checks
 clock-report: $(CTS_ODB)
 	$(foreach corner,WC BC,$(call clock_report_run,cts,$(corner),$(CTS_ODB),))
+
+hold-report: $(CTS_ODB)
+	$(foreach mode,func flow,$(call hold_report_run,cts,$(mode),$(CTS_ODB)))
 
 final-checks: $(FINAL_GDS)
 	$(foreach corner,WC TC BC,$(call clock_report_run,final,$(corner),$(FINAL_ODB),$(FLOW_RESULTS)/6_final.spef))
