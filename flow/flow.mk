@@ -158,7 +158,7 @@ check-floorplan: $(DETAILED_ODB)
 # Global route trial and layout picture
 # ==============================================================================
 
-.PHONY: route-trial layout-image
+.PHONY: route-trial layout-image layout-image-final
 route-trial: $(DETAILED_ODB)
 	$(call orfs_run,route_trial,flow,$(DETAILED_ODB))
 
@@ -167,6 +167,11 @@ layout-image: $(DETAILED_ODB)
 	  $(FLOW_OPENROAD) -exit $(FLOW_DIR)/write_def.tcl
 	klayout -zz -rd def_file=$(FLOW_RESULTS)/3_place.def -rd png_file=$(FLOW_REPORTS)/3_place.png \
 	  -rd view_name=placement -r $(FLOW_DIR)/layout_image.py
+
+# The routed layout with every layer, from the final DEF
+layout-image-final: $(FINAL_GDS)
+	klayout -zz -rd def_file=$(FLOW_RESULTS)/6_final.def -rd png_file=$(FLOW_REPORTS)/6_final.png \
+	  -rd view_name=final -r $(FLOW_DIR)/layout_image.py
 
 # ==============================================================================
 # Clock tree, routing and finish

@@ -37,5 +37,18 @@ if globals().get("view_name") == "placement":
         properties.visible = any(name.startswith(prefix) or prefix in str(info) for prefix in shown)
         node.next()
 
+# The final view hides the cell outlines, which fill cells turn into one
+# colour, and shows the wiring and the macros.
+if globals().get("view_name") == "final":
+    layout = view.cellview(0).layout()
+    hidden = ("OUTLINE", "PLACEMENT_BLK")
+    node = view.begin_layers()
+    while not node.at_end():
+        properties = node.current()
+        info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+        name = (info.name or str(info)) if info else ""
+        properties.visible = not any(name.startswith(prefix) for prefix in hidden)
+        node.next()
+
 view.zoom_fit()
 view.save_image(png_file, 2000, 1050)

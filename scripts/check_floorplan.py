@@ -26,6 +26,10 @@ FLUSH_TOLERANCE = plan.LATTICE_Y
 # Chains are near-equal when their lengths differ by at most this many flops.
 CHAIN_SPREAD = 1
 
+# Cells that a chain may pass between two flops: buffers and the HB delay
+# cells of hold repair, each from its A pin to its Y pin.
+CHAIN_BUFFERS = ("BUF", "HB")
+
 ALLOWED_ORIENTATIONS = {"R0", "MY"}
 # SLVT cells as a share of the standard cells, taps and fill aside
 SLVT_LIMIT = 28.0
@@ -226,7 +230,8 @@ class Check:
     # --------------------------------------------------------------------------
 
     def next_si(self, net, depth=0):
-        # SI pins reached from a net, through buffers that repair may have added.
+        # SI pins reached from a net, through buffers and hold delay cells
+        # (HB*) that repair may have added.
         found = []
         if net is None or depth > 8:
             return found
@@ -236,7 +241,7 @@ class Check:
             pin = iterm.getMTerm().getName()
             if master.startswith("SDF") and pin == "SI":
                 found.append(inst)
-            elif master.startswith("BUF") and pin == "A":
+            elif master.startswith(CHAIN_BUFFERS) and pin == "A":
                 found += self.next_si(inst.findITerm("Y").getNet(), depth + 1)
         return found
 
@@ -247,7 +252,7 @@ class Check:
             return True
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if inst.getMaster().getName().startswith("BUF") and iterm.getMTerm().getName() == "A":
+            if inst.getMaster().getName().startswith(CHAIN_BUFFERS) and iterm.getMTerm().getName() == "A":
                 if self.reaches_port(inst.findITerm("Y").getNet(), port, depth + 1):
                     return True
         return False

@@ -50,6 +50,26 @@ stage  = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched by location after global placement"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# The line request's reserved fields (interface datasheet, section 6) are 0.
+[[allow]]
+what   = "constant_output"
+names  = ["w_req_data[12]", "w_req_data[13]", "w_req_data[14]",
+          "w_req_data[15]", "w_req_data[16]", "w_req_data[17]",
+          "w_req_data[18]", "w_req_data[19]", "w_req_data[20]",
+          "w_req_data[21]", "w_req_data[22]", "w_req_data[23]",
+          "w_req_data[24]", "w_req_data[25]", "w_req_data[26]",
+          "w_req_data[27]", "w_req_data[28]", "w_req_data[29]",
+          "w_req_data[30]", "w_req_data[31]", "w_req_data[48]",
+          "w_req_data[49]", "w_req_data[50]", "w_req_data[51]",
+          "w_req_data[52]", "w_req_data[53]", "w_req_data[54]",
+          "w_req_data[55]", "w_req_data[56]", "w_req_data[57]",
+          "w_req_data[58]", "w_req_data[59]", "w_req_data[60]",
+          "w_req_data[61]", "w_req_data[62]", "w_req_data[63]"]
+reason = "reserved fields 63:48 and 31:12 of the line request are driven 0 by the interface datasheet, section 6"
+
+# ---------------------------------------------------------------------------
 # Goals of the project's own
 # ---------------------------------------------------------------------------
 # Gust with every lane meeting on every coordinate must keep every lane busy.
