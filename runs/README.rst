@@ -23,14 +23,21 @@ place-7a  66ac863 6       detailed place   -113.5   -14,068     9.0   -        -
 place-8a  322a2e8 6       detailed place   -64.3    -2,497      8.0   -        -    19,430    ``placement.rst``
 place-8b  a06d52e 6       detailed place   -46.6    -2,416      8.2   -        -    19,499    ``placement.rst``
 pass-1    a06d52e 6       detailed route   -109.9   -           -192  0        -    -         ``first_pass.rst``
+pass-2    7ad6ca3 6       GDS, sign-off    -238.3   -63,370     -105  0        0    21,717    ``second_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
 8ae6018 (core 372 x 186 um), of place-6b that of commit 222e552 (core 346 x
 173 um), of place-7a and place-8a that of their own commits (same core), and
-of place-8b and pass-1 that of their own commit (core 353 x 177 um). The WNS
+of place-8b and pass-1 that of their own commit (core 353 x 177 um). The flow
+of pass-2 is that of commit 84b60e5 (same core); its figures are the full sign-off run's, with extracted parasitics
+(hold at FF, DRC as the router's markers in the sign-off routing check). The WNS
 of pass-1 is the flow mode's with global-route parasitics, and its hold is
 the fast corner's after the tree's repair. Its detailed route was killed out
 of memory, so it has no DRC count. The synthesis areas are Yosys's,
 and the placed area is the project's cell report of the placed database, so
 the two are not directly comparable.
+
+``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
+--record`` (not by hand); its figures are those of the full sign-off run on
+pass-2, and the sign-off check ``record`` compares later runs with it.

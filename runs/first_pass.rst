@@ -169,8 +169,10 @@ Progress  8 threads                 4 threads
 20%       32.2 GB after 9.6 minutes 31.5 GB after 17.8 minutes
 ========= ========================= =========================
 
-The next pass must find what the router keeps for each routed region (the
+The next pass had to find what the router keeps for each routed region (the
 power grid's straps and vias over the macros, and the pin-dense channels
-between the cache banks, are the first suspects) before a full route is
-tried again. No fill, GDS or sign-off run exists from this pass, so
+between the cache banks, were the first suspects) before a full route was
+tried again. Run pass-2 (``second_pass.rst``) found that the router keeps
+each worker of a batch until the batch is committed, neither suspect, and
+routed the design with swap added. No fill, GDS or sign-off run exists from this pass, so
 ``signoff/pending`` has no rows from it yet.
