@@ -324,8 +324,12 @@ to 40% of it (50% on the east edge).
 
 The clock tree is built from the ``clk`` port with BUFx12 buffers. The SRAM
 clock pins are taken off the clock net before the tree is built and hung on
-the nearest leaf of the ungated register tree afterwards, so that each macro
-is clocked with the flops that it exchanges data with. Clock gates serve only
+the ungated register tree afterwards, each through a buffer of its own
+beside its pin edge. The buffer's input climbs the tree from the nearest
+leaf, one level a round, while the macro's clock arrives after the
+registers' mean, and a climb that lands more than 60 ps ahead of the mean is
+taken back, so that each macro is clocked near the flops that it exchanges
+data with. Clock gates serve only
 enables shared by 64 flops or more (the lane buffers and other wide
 registers), because a gate's clock pin sits well ahead of its flops in the
 tree and its enable loses that time. The block is one flat level with no

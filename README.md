@@ -71,7 +71,9 @@ reports and the floorplan, SLVT and scan checks, each shown failing on a
 planted fault (`make own-checks-bad`); the scan shift and four-state
 simulations, which pass on the final netlist; a full sign-off run in both
 modes at every corner, recorded in `runs/second_pass.rst`,
-`runs/signoff.csv` and `signoff/pending`; CI.
+`runs/signoff.csv` and `signoff/pending`; CI. The block is one flat level
+with no hardened partition, so timing across a hierarchy does not apply
+(sign-off `levels`: not applicable).
 
 Open, in the order of the work (the items of `signoff/pending` and the
 project's own misses):
