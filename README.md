@@ -91,8 +91,9 @@ project's own misses):
   restructuring or stronger cells.
 * Slew and capacitance misses at hold delay cells and scan flops: design
   repair must follow hold repair.
-* Clock-pin slew of 131 ps at TT on four pins of the distribution unit: the
-  cause is not yet read.
+* Clock-pin slew of 131 ps at TT on four pins of the distribution unit: one
+  BUFx12 behind a clock gate drives a leaf net of 15 flops spread over 64 by
+  33 um (209 um of wire); the gated branches need a cluster diameter limit.
 * Utilization of the final database is 49.6% against the 46% +- 2 of the
   project's own check, after the tree, repair and the hold cells.
 * Detailed routing needs about 49 GB; this machine has 47 GB, and the route
