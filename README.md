@@ -99,6 +99,9 @@ project's own misses):
 * Detailed routing needs about 49 GB; this machine has 47 GB, and the route
   ran with a 72 GB swap file added by hand. `make signoff` on another machine
   needs the same, or more memory.
+* `make signoff` has not been run as one command from a clean checkout; its
+  stages, the project's own checks and the sign-off run each ran from an
+  empty build folder for pass-2.
 * Known weaknesses listed in `runs/function.rst`: mutants that no legal test
   reaches (a replacement-order bit, a forwarding shortcut that changes only
   timing, a walker clear that a reset always repeats), and the OP product
