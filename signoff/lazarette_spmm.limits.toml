@@ -79,3 +79,10 @@ min = 0.95
 [[goal]]
 figure = "bench_ip_latency_cycles"
 max = 22
+
+# Outline, fixed at RTL freeze: a core of 353 x 177 um holds the placed cells
+# and macros at 46% utilization, 2:1 with the long side east-west; the die is
+# 357.264 x 181.440 um and does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 64822
