@@ -561,7 +561,11 @@ module lazarette_spmm_tb;
   task automatic run_case(input string name, input bit first);
     case_name = name;
     load_case(name);
+    play_case(name, first);
+  endtask
 
+  task automatic play_case(input string name, input bit first);
+    case_name    = name;
     mark_seen    = 1'b0;
     mark_pending = 1'b0;
     window_open  = 1'b0;
@@ -586,6 +590,365 @@ module lazarette_spmm_tb;
     wait_idle($sformatf("the end of case %s", name));
     close_window();
     $display("case %s done at cycle %0d", name, cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed cases built by the bench
+  // ---------------------------------------------------------------------------
+  // These cases need no reference model. Every stationary value is 1.0, and
+  // each result is one B value or a sum of small integers, so it is exact in
+  // BF16. They run after the file cases of their run, with the same LANES.
+  localparam logic [9:0]  CONTROL_ADDRESS   = 10'h000;
+  localparam logic [9:0]  DATAFLOW_ADDRESS  = 10'h001;
+  localparam logic [9:0]  DIM_M_ADDRESS     = 10'h002;
+  localparam logic [9:0]  DIM_N_ADDRESS     = 10'h003;
+  localparam logic [9:0]  DIM_K_ADDRESS     = 10'h004;
+  localparam logic [9:0]  STREAM_ID_ADDRESS = 10'h005;
+  localparam logic [9:0]  OFFSET_ADDRESS    = 10'h100;
+  localparam logic [15:0] START             = 16'h0001;
+  localparam logic [1:0]  IP                = 2'd0;
+  localparam logic [1:0]  OP                = 2'd1;
+  localparam logic [1:0]  GUST              = 2'd2;
+  localparam logic [15:0] BF16_ONE          = 16'h3F80;
+  localparam logic [15:0] EMPTY_COORDINATE  = 16'hFFFF;
+
+  logic [31:0] layer_slots [$];
+  logic [31:0] fiber_words [$];
+  int          directed_flits;
+
+  function automatic logic [31:0] write_slot(input logic [9:0] address, input logic [15:0] value);
+    return {1'b1, 1'b0, 4'b0, address, value};
+  endfunction
+
+  // Integers from 1 to 255 are exact in BF16
+  function automatic logic [15:0] bf16_integer(input int value);
+    int exponent;
+    if (value < 1 || value > 255) begin
+      $display("BENCH FAIL cycle %0d: bench value %0d is not an integer that BF16 holds exactly", cycle, value);
+      $error("bench value out of range");
+      $finish;
+    end
+    exponent = 0;
+    while ((value >> (exponent + 1)) != 0)
+      exponent++;
+    return {1'b0, 8'(127 + exponent), 7'((value << 7 >> exponent) & 8'h7F)};
+  endfunction
+
+  task automatic directed_begin();
+    ingress_lines.delete();
+    u_memory.clear_lines();
+    u_egress.clear_expected();
+    directed_flits  = 0;
+    last_reset_line = -1;
+    compare_enable  = 1'b1;
+    for (int i = 0; i < 8; i++)
+      if (i != 5)
+        counts[i] = 0;
+  endtask
+
+  task automatic push_step(input logic [3:0] command, input logic [1:0] kind, input logic last,
+                           input logic [511:0] data);
+    ingress_lines.push_back({command, kind, last, 1'b0, data});
+    counts[0] = ingress_lines.size();
+  endtask
+
+  task automatic push_config(input bit start);
+    if (start)
+      layer_slots.push_back(write_slot(CONTROL_ADDRESS, START));
+    for (int first = 0; first < layer_slots.size(); first += 16) begin
+      logic [511:0] data;
+      data = '0;
+      for (int i = 0; i < 16 && first + i < layer_slots.size(); i++)
+        data[32*i +: 32] = layer_slots[first + i];
+      push_step(SEND, CONFIG, first + 16 >= layer_slots.size(), data);
+    end
+    layer_slots.delete();
+  endtask
+
+  // Shadow writes of one layer, without the start
+  task automatic layer_settings(input logic [1:0] dataflow, input int rows, input int columns, input int depth,
+                                input logic [15:0] stream, input int offsets [$]);
+    layer_slots.delete();
+    layer_slots.push_back(write_slot(DATAFLOW_ADDRESS, 16'(dataflow)));
+    layer_slots.push_back(write_slot(DIM_M_ADDRESS, 16'(rows)));
+    layer_slots.push_back(write_slot(DIM_N_ADDRESS, 16'(columns)));
+    layer_slots.push_back(write_slot(DIM_K_ADDRESS, 16'(depth)));
+    layer_slots.push_back(write_slot(STREAM_ID_ADDRESS, stream));
+    foreach (offsets[f])
+      layer_slots.push_back(write_slot(OFFSET_ADDRESS + 10'(f), 16'(offsets[f])));
+  endtask
+
+  // The stationary fiber in fiber_words, as {coordinate, value}
+  task automatic push_fiber();
+    int flits;
+    flits = (fiber_words.size() + 15) / 16;
+    if (flits == 0)
+      flits = 1;
+    for (int flit = 0; flit < flits; flit++) begin
+      logic [511:0] data;
+      for (int i = 0; i < 16; i++)
+        data[32*i +: 32] = (16 * flit + i < fiber_words.size()) ? fiber_words[16 * flit + i]
+                                                                 : {EMPTY_COORDINATE, 16'h0};
+      push_step(SEND, STATIONARY, flit == flits - 1, data);
+    end
+    fiber_words.delete();
+  endtask
+
+  task automatic push_sync();
+    push_step(SYNC, 2'd0, 1'b0, 512'(directed_flits));
+  endtask
+
+  task automatic push_mark();
+    push_step(MARK, 2'd0, 1'b0, '0);
+    counts[6] = ingress_lines.size();
+  endtask
+
+  // The result fiber in fiber_words, four elements a flit
+  task automatic expect_fiber();
+    int flits;
+    flits = (fiber_words.size() + 3) / 4;
+    if (flits == 0)
+      flits = 1;
+    for (int flit = 0; flit < flits; flit++) begin
+      logic [127:0] data;
+      int           count;
+      data  = '0;
+      count = 0;
+      for (int i = 0; i < 4 && 4 * flit + i < fiber_words.size(); i++) begin
+        data[32*i +: 32] = fiber_words[4 * flit + i];
+        count++;
+      end
+      u_egress.add_expected({2'd0, flit == flits - 1, 3'(count), 2'b00, data}, 0);
+      directed_flits++;
+    end
+    counts[2] = directed_flits;
+    fiber_words.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replacement order of the stream cache
+  // ---------------------------------------------------------------------------
+  // The Lazarette-SPMM block specification, section 3, keeps one
+  // least-recently-used bit per set and gives a missing line a way that is
+  // neither pending nor held. Between layers no way is pending or held, so a
+  // miss in a full set replaces the line used less recently. Layers of one
+  // stream keep the cache (interface datasheet, section 8), and each walks 128
+  // consecutive lines, one in each set, so every set sees the same order of
+  // tags. Tag t is lines 128t to 128t + 127. The look-ahead of a layer runs on
+  // into a next pass over its own lines, which only hits. The line requests
+  // must match the list exactly.
+  localparam logic [15:0] REPLACEMENT_STREAM = 16'd5;
+  localparam int          SET_LINES          = 128;
+
+  function automatic logic [15:0] replacement_value(input int line, input int slot);
+    return {1'b0, 8'(126 + (line + slot) % 3), 7'((line * 16 + slot) % 128)};
+  endfunction
+
+  // IP layer over fibers of 128 lines each from line first, with one row of
+  // one element that matches the last element of each fiber
+  task automatic replacement_layer(input int first, input int fibers, input bit requested);
+    int offsets [$];
+    for (int f = 0; f <= fibers; f++)
+      offsets.push_back(16 * (first + SET_LINES * f));
+    layer_settings(IP, 1, fibers, 16 * SET_LINES, REPLACEMENT_STREAM, offsets);
+    push_config(1'b1);
+    fiber_words.push_back({16'(16 * SET_LINES - 1), BF16_ONE});
+    push_fiber();
+    for (int f = 0; f < fibers; f++)
+      fiber_words.push_back({16'(f), replacement_value(first + SET_LINES * f + SET_LINES - 1, 15)});
+    expect_fiber();
+    push_sync();
+    if (requested)
+      for (int line = first; line < first + SET_LINES * fibers; line++)
+        u_memory.expect_request(REPLACEMENT_STREAM, 12'(line));
+  endtask
+
+  task automatic directed_replacement();
+    directed_begin();
+    for (int line = 0; line < 4 * SET_LINES; line++) begin
+      logic [511:0] data;
+      for (int slot = 0; slot < 16; slot++)
+        data[32*slot +: 32] = {16'((line % SET_LINES) * 16 + slot), replacement_value(line, slot)};
+      u_memory.store_line(REPLACEMENT_STREAM, 16'(line), data);
+    end
+    u_memory.check_order("replacement");
+
+    // Each set ends with tag 0 in way 0, tag 1 in way 1
+    replacement_layer(0, 2, 1'b1);
+    // Tag 0 used last, so tag 2 replaces tag 1
+    replacement_layer(0, 1, 1'b0);
+    replacement_layer(2 * SET_LINES, 1, 1'b1);
+    replacement_layer(0, 1, 1'b0);
+    // Tag 0 used last, so tag 1 replaces tag 2
+    replacement_layer(SET_LINES, 1, 1'b1);
+    // Tag 1 used last, so tag 3 replaces tag 0
+    replacement_layer(3 * SET_LINES, 1, 1'b1);
+    replacement_layer(SET_LINES, 1, 1'b0);
+
+    play_case("replacement", 1'b0);
+    u_memory.order_done();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Gust and OP latency
+  // ---------------------------------------------------------------------------
+  // As in the IP latency cases, a result is timed from the last operand flit
+  // before it. A fill that a lane waits for is forwarded to it in every
+  // dataflow (block specification, section 3), and from there a Gust or OP
+  // result passes the stages of section 6, with a select by position for the
+  // coordinate match. Its latency must therefore equal that of the IP demand
+  // case of the same run. The stage table is a budget of 20 cycles, so the
+  // count comes from the IP case and not from the table.
+  int ip_demand_latency;
+
+  // Demand fill: A held, the start after it, then the one B line last. Each
+  // active lane holds an element and waits for that line. In Gust each
+  // streams a fiber of one element in it, and in OP all stream its first
+  // element, one row of C a lane.
+  task automatic latency_demand(input string name, input logic [1:0] dataflow, input int active);
+    logic [511:0] line;
+    int           offsets [$];
+
+    directed_begin();
+    line = '0;
+    for (int lane = 0; lane < active; lane++) begin
+      line[32*lane +: 32] = {16'd3, bf16_integer(lane + 1)};
+      offsets.push_back(lane);
+    end
+    offsets.push_back(active);
+    u_memory.store_line(16'd0, 16'd0, line);
+
+    if (dataflow == GUST)
+      layer_settings(GUST, 1, 16, active, 16'd0, offsets);
+    else
+      layer_settings(OP, active, 16, 1, 16'd0, '{0, 1});
+    push_config(1'b0);
+    push_mark();
+    for (int lane = 0; lane < active; lane++)
+      fiber_words.push_back({16'(lane), BF16_ONE});
+    push_fiber();
+    push_config(1'b1);
+    if (dataflow == GUST) begin
+      fiber_words.push_back({16'd3, bf16_integer(active * (active + 1) / 2)});
+      expect_fiber();
+    end else begin
+      for (int row = 0; row < active; row++) begin
+        fiber_words.push_back({16'd3, BF16_ONE});
+        expect_fiber();
+      end
+    end
+    push_sync();
+    play_case(name, 1'b0);
+    measure_latency();
+  endtask
+
+  // Resident B, A last. Stationary element l points at fiber 2l, which is the
+  // first element of line l, so every lane reads a line of its own.
+  task automatic latency_lanes(input string name, input int active);
+    int offsets [$];
+    int lanes;
+    int sum;
+
+    lanes = int'(counts[5]);
+    directed_begin();
+    for (int line = 0; line < lanes; line++)
+      u_memory.store_line(16'd0, 16'(line), {480'd0, 16'd7, bf16_integer(line + 1)});
+    for (int line = 0; line < lanes; line++) begin
+      offsets.push_back(16 * line);
+      offsets.push_back(16 * line + 1);
+    end
+    offsets.push_back(16 * lanes);
+
+    // warm-up row reads every line
+    layer_settings(GUST, 1, 16, 2 * lanes, 16'd0, offsets);
+    push_config(1'b1);
+    for (int lane = 0; lane < lanes; lane++)
+      fiber_words.push_back({16'(2 * lane), BF16_ONE});
+    push_fiber();
+    fiber_words.push_back({16'd7, bf16_integer(lanes * (lanes + 1) / 2)});
+    expect_fiber();
+    push_sync();
+
+    layer_settings(GUST, 1, 16, 2 * lanes, 16'd0, offsets);
+    push_config(1'b1);
+    push_sync();
+    push_mark();
+    sum = 0;
+    for (int lane = 0; lane < active; lane++) begin
+      fiber_words.push_back({16'(2 * lane), BF16_ONE});
+      sum += lane + 1;
+    end
+    push_fiber();
+    fiber_words.push_back({16'd7, bf16_integer(sum)});
+    expect_fiber();
+    push_sync();
+    play_case(name, 1'b0);
+    measure_latency();
+  endtask
+
+  task automatic directed_latency();
+    int one_lane;
+
+    if (ip_demand_latency < 0)
+      fail("the latency run measured no IP demand-fill case");
+    latency_demand("latency_gust_demand", GUST, int'(counts[5]));
+    if (latency_cycles != ip_demand_latency)
+      fail($sformatf("Gust demand-fill latency is %0d cycles, the IP demand case took %0d", latency_cycles,
+                     ip_demand_latency));
+    latency_demand("latency_op_demand", OP, 1);
+    if (latency_cycles != ip_demand_latency)
+      fail($sformatf("OP demand-fill latency is %0d cycles, the IP demand case took %0d", latency_cycles,
+                     ip_demand_latency));
+
+    // A resident line is read in one cycle (block specification, section 3),
+    // so with every lane busy the last line is read LANES - 1 cycles after
+    // the first, and the tree's matched delays let that lane set the result.
+    latency_lanes("latency_gust_one", 1);
+    one_lane = latency_cycles;
+    latency_lanes("latency_gust_all", int'(counts[5]));
+    if (latency_cycles != one_lane + int'(counts[5]) - 1)
+      fail($sformatf("Gust A-last latency with %0d lanes is %0d cycles, expected %0d (one lane %0d, plus one a lane)",
+                     counts[5], latency_cycles, one_lane + int'(counts[5]) - 1, one_lane));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Chunks across full flits
+  // ---------------------------------------------------------------------------
+  // Rows of 32 and 48 elements fill two and three flits, so at LANES = 6 the
+  // third chunk takes four elements from one flit and two from the next, and
+  // the sixth chunk two and four. Element c of the B column is 1 + (5c mod
+  // 3), and A is all 1.0, so every sum is an integer below 256.
+  function automatic int chunk_b_value(input int coordinate);
+    return 1 + (5 * coordinate) % 3;
+  endfunction
+
+  task automatic directed_full_flits();
+    int           lengths [2];
+    logic [511:0] line;
+
+    lengths = '{32, 48};
+    directed_begin();
+    for (int index = 0; index < 4; index++) begin
+      for (int slot = 0; slot < 16; slot++)
+        line[32*slot +: 32] = {16'(16 * index + slot), bf16_integer(chunk_b_value(16 * index + slot))};
+      u_memory.store_line(16'd0, 16'(index), line);
+    end
+
+    layer_settings(IP, 2, 1, 64, 16'd0, '{0, 64});
+    push_config(1'b1);
+    foreach (lengths[row]) begin
+      int sum;
+      sum = 0;
+      for (int coordinate = 0; coordinate < lengths[row]; coordinate++) begin
+        fiber_words.push_back({16'(coordinate), BF16_ONE});
+        sum += chunk_b_value(coordinate);
+      end
+      push_fiber();
+      fiber_words.push_back({16'd0, bf16_integer(sum)});
+      expect_fiber();
+    end
+    push_sync();
+    play_case("kchunk_full_flits", 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -676,8 +1039,6 @@ module lazarette_spmm_tb;
     if (operand_cycle < 0)
       fail($sformatf("case %s has no operand flit before its result", case_name));
     latency_cycles = int'(result_cycle - operand_cycle);
-    if (latency_cycles > latency_max)
-      latency_max = latency_cycles;
     $display("case %s: last operand flit at cycle %0d, result at cycle %0d, latency %0d cycles",
              case_name, operand_cycle, result_cycle, latency_cycles);
   endtask
@@ -733,6 +1094,7 @@ module lazarette_spmm_tb;
     window_start      = 0;
     window_line       = -1;
     latency_max       = 0;
+    ip_demand_latency = -1;
     lanes_read        = 0;
     waiting_for       = "the first reset";
 
@@ -786,10 +1148,23 @@ module lazarette_spmm_tb;
         "op":       measure_products("op_products_per_cycle");
         "merge":    measure_merge();
         "stream":   measure_stream();
-        "latency":  measure_latency();
+        "latency": begin
+          measure_latency();
+          if (latency_cycles > latency_max)
+            latency_max = latency_cycles;
+          if (case_names[i] == "latency_b_demand")
+            ip_demand_latency = latency_cycles;
+        end
         default: ;
       endcase
     end
+
+    case (test_name)
+      "latency": directed_latency();
+      "stream":  directed_replacement();
+      "kchunk":  directed_full_flits();
+      default: ;
+    endcase
 
     read_lanes();
     if (ingress_credits != INGRESS_CREDITS)

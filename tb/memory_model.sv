@@ -45,6 +45,12 @@ module memory_model #(
   int           phase_left   = 0;
   logic [31:0]  random_state = 32'h1;
 
+  // Expected request stream of a directed check, as {stream, line}
+  bit           order_check  = 1'b0;
+  bit   [31:0]  order_key    [$];
+  int           order_seen   = 0;
+  string        order_name   = "";
+
   // ---------------------------------------------------------------------------
   // Set-up and case contents
   // ---------------------------------------------------------------------------
@@ -64,6 +70,28 @@ module memory_model #(
 
   task automatic store_line(input logic [15:0] stream, input logic [15:0] line, input logic [511:0] data);
     lines[{stream, line}] = data;
+  endtask
+
+  // From check_order until order_done, every request must be the next one
+  // listed, and none may follow the last.
+  task automatic check_order(input string name);
+    order_check = 1'b1;
+    order_key.delete();
+    order_seen = 0;
+    order_name = name;
+  endtask
+
+  task automatic expect_request(input logic [15:0] stream, input logic [11:0] line);
+    order_key.push_back({stream, 4'h0, line});
+  endtask
+
+  task automatic order_done();
+    if (order_key.size() != 0)
+      fail($sformatf("%s: %0d of %0d listed line requests were made, the next missing one is stream %0d line %0d",
+                     order_name, order_seen, order_seen + order_key.size(), order_key[0][31:16],
+                     order_key[0][11:0]));
+    $display("%s: %0d line requests in the listed order", order_name, order_seen);
+    order_check = 1'b0;
   endtask
 
   function automatic logic [511:0] read_line(input bit [31:0] key);
@@ -132,6 +160,17 @@ module memory_model #(
           fail("w_req_valid high with no request credit");
         if (outstanding_now >= MAX_OUTSTANDING)
           fail($sformatf("request sent with %0d requests already outstanding", outstanding_now));
+        if (order_check) begin
+          if (order_key.size() == 0)
+            fail($sformatf("%s: line request %0d (stream %0d line %0d) beyond the %0d listed", order_name,
+                           order_seen + 1, w_req_data[47:32], w_req_data[11:0], order_seen));
+          if (order_key[0] != {w_req_data[47:32], 4'h0, w_req_data[11:0]})
+            fail($sformatf("%s: line request %0d is stream %0d line %0d, listed stream %0d line %0d", order_name,
+                           order_seen + 1, w_req_data[47:32], w_req_data[11:0], order_key[0][31:16],
+                           order_key[0][11:0]));
+          void'(order_key.pop_front());
+          order_seen++;
+        end
         credits_now = credits_now - 1;
         outstanding_now = outstanding_now + 1;
         requests <= requests + 1;
