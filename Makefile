@@ -14,6 +14,7 @@ include model/model.mk
 include tb/tb.mk
 include tb/gate.mk
 include flow/flow.mk
+include flow/views.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
