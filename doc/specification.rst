@@ -322,18 +322,53 @@ register before any logic. Flops and clock buffers are LVT, and SLVT is held
 to 28% of the cells. In ``shift`` the period is 10 ns, and the ports are held
 to 40% of it (50% on the east edge).
 
-The clock tree is built from the ``clk`` port with BUFx12 buffers. The SRAM
-clock pins are taken off the clock net before the tree is built and hung on
-the ungated register tree afterwards, each through a buffer of its own
-beside its pin edge. The buffer's input climbs the tree from the nearest
-leaf, one level a round, while the macro's clock arrives after the
-registers' mean, and a climb that lands more than 60 ps ahead of the mean is
-taken back, so that each macro is clocked near the flops that it exchanges
-data with. Clock gates serve only
-enables shared by 64 flops or more (the lane buffers and other wide
-registers), because a gate's clock pin sits well ahead of its flops in the
-tree and its enable loses that time. The block is one flat level with no
-hardened partitions, so timing across a hierarchy does not apply.
+9.1 Clock tree
+--------------
+
+The clock enters at the west pin (101.6 um from the south-west corner, on M4)
+and reaches every clock pin through BUFx12 buffers. The tree builder takes
+the registers as one sink set and the clock gates as another. The register
+set (9,035 free registers and the gates' own trees below them) is clustered
+at up to 10 sinks within 50 um, the builder's own choice among the sizes it
+tried, which gives about 780 leaf buffers. An H tree rooted at the die centre
+feeds the clusters, so the trunk runs from the west pin to the centre first.
+The gates sit on a second tree of their own, and the builder balances the
+two by the latency of each gated tree, with about 30 delay buffers in the
+trunk.
+
+That balance is coarse. On the placement of run pass-2 the gated groups'
+mean arrivals lay between 432 and 545 ps at SS and the free registers between
+467 and 568 ps, while each leaf spread by at most 8 ps. The latest leaves are
+those at the west and east edges, 20 to 60 um beyond the ends of the H tree's
+branches, and the port registers sit on them. The tree is therefore balanced
+after it is built by padding, as follows. The target is the 99th percentile of
+the leaves' mean arrivals. Each clock gate whose registers' mean lies earlier
+gets BUFx2 buffers ahead of its clock pin, one a round, until it lies within
+half a buffer's delay (about 28 ps at SS) of the target, and then each leaf
+buffer does the same. A pad adds only its own input to the net above and
+leaves the drive at the clock pins unchanged. Moving branches to other tree
+nets, and sizing late leaves up, both loaded the trunk and widened the spread
+(``runs/clock_tree.rst``). Because the target lies at the late edge leaves,
+the port registers stay near the registers' mean, which the port budgets
+count from.
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+hung on the padded register tree afterwards, each through a BUFx12 of its own
+beside its pin edge. The buffer's input starts on the nearest free leaf and
+climbs the tree, one level a round, while the macro's clock arrives after the
+registers' mean, and pads then bring an SRAM whose climb overshot back
+toward the mean. A late SRAM clock costs hold at its write data, and an early
+one costs setup into it (the register file's write data in run pass-2), so
+each macro is aimed at the mean.
+
+Clock nets are routed on M4 to M7 (the platform's clock layers), and the tree
+is estimated with M5's resistance and capacitance, 19 ohm and 0.17 fF a
+micron, which lies between M4's and M7's. The root nets get the builder's
+double-spacing rule. Clock gates serve only enables shared by 64 flops or
+more (the lane buffers and other wide registers), because a gate's clock pin
+sits well ahead of its flops in the tree and its enable loses that time. The
+block is one flat level with no hardened partitions, so timing across a
+hierarchy does not apply.
 
 10 Power
 ========

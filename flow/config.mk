@@ -112,14 +112,15 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Sign-off reads hold with 8 ps of uncertainty at each corner, one corner at a
-# time. The margin covers the difference from the flow's estimate.
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# time. The margins cover the difference from the flow's estimate, which put
+# the routed gated groups up to 20 ps from their estimated arrival (run pass-2).
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 20
 
-# Setup repair after the tree works on the worst 5% of failing endpoints,
-# because a full pass over every endpoint took longer than the rest of the
-# flow. Hold repair covers every endpoint.
-export TNS_END_PERCENT = 5
+# Setup repair after the tree works on half of the failing endpoints. A full
+# pass over every endpoint took longer than the rest of the flow on the
+# unbalanced tree of run pass-2; the ECO stage takes what is left.
+export TNS_END_PERCENT = 50
 
 # ==============================================================================
 # Routing

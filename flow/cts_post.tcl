@@ -1,6 +1,16 @@
 # ==============================================================================
-# cts_post.tcl: SRAM clocks on the register tree, constraints again, repair
+# cts_post.tcl: balanced branches, SRAM clocks, repair
 # ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Gated and free branches balanced
+# ------------------------------------------------------------------------------
+
+# The arrivals need the propagated clock of the built tree.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -10,9 +20,6 @@
 # tree at the level whose arrival comes nearest the registers' mean
 # (sram_clock.tcl), so that no SRAM lands behind a clock gate and the banks'
 # clock is not late against the flops that write them.
-# The arrivals need the propagated clock of the built tree.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
 source [file join [file dirname [info script]] sram_clock.tcl]
 sram_clock::hang $::sram_clock_pins [lindex $::env(CTS_BUF_LIST) 0]
 
@@ -34,8 +41,21 @@ report_clock_skew
 
 # The platform bars the HB delay cells with every *xp* cell. Hold repair may
 # use the LVT ones, which give several times a buffer's delay for its area.
+# Scan flops may be sized up where their one drive meets a long scan wire.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing_helper
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+repair_timing_helper -setup
+
+# Hold cells on long wires broke the slew and capacitance limits (run
+# pass-2), so the design is repaired after hold repair, with room below the
+# Liberty limits for the routed wires, and hold once more. The margins are set
+# here because placement reads the same variables.
+repair_timing_helper -hold
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN)  20
+repair_design_helper
+repair_timing_helper -hold
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -62,7 +62,8 @@ SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/rtl_files.py $(FLOW_DIR)
                     $(FLOW_DIR)/report_cells.tcl
 FLOORPLAN_INPUTS := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py pins.tcl scan_insert.tcl pdn.tcl)
 PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl global_connect.tcl)
-CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl sram_clock.tcl global_connect.tcl)
+CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl sram_clock.tcl \
+                    global_connect.tcl)
 ROUTE_INPUTS     := $(FLOW_SDC)
 FINISH_INPUTS    := $(FLOW_SDC) $(FLOW_DIR)/layer_rc.tcl
 
@@ -158,7 +159,7 @@ check-floorplan: $(DETAILED_ODB)
 # Global route trial and layout picture
 # ==============================================================================
 
-.PHONY: route-trial layout-image layout-image-final
+.PHONY: route-trial layout-image layout-image-final layout-image-overview
 route-trial: $(DETAILED_ODB)
 	$(call orfs_run,route_trial,flow,$(DETAILED_ODB))
 
@@ -167,6 +168,12 @@ layout-image: $(DETAILED_ODB)
 	  $(FLOW_OPENROAD) -exit $(FLOW_DIR)/write_def.tcl
 	klayout -zz -rd def_file=$(FLOW_RESULTS)/3_place.def -rd png_file=$(FLOW_REPORTS)/3_place.png \
 	  -rd view_name=placement -r $(FLOW_DIR)/layout_image.py
+
+# The README picture: die, macros, units by colour and pin edges, from the
+# final DEF
+layout-image-overview: $(FINAL_GDS)
+	klayout -zz -rd def_file=$(FLOW_RESULTS)/6_final.def -rd png_file=$(FLOW_REPORTS)/6_final_overview.png \
+	  -rd view_name=overview -r $(FLOW_DIR)/layout_image.py
 
 # The routed layout with every layer, from the final DEF
 layout-image-final: $(FINAL_GDS)

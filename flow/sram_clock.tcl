@@ -5,15 +5,17 @@
 # Each SRAM clock pin gets a buffer of its own just outside the macro's pin
 # edge. The buffer's input starts on the nearest leaf net of the ungated
 # register tree and climbs the tree, one buffer level a round, while the SRAM
-# pin's clock arrives after the registers' mean. A climb that lands more than
-# sram_clock::early_limit ps ahead of the mean is taken back. An early SRAM
-# clock eases hold at the write data and the read data's setup; a late one
-# does the opposite, and the write data's hold failed by up to 191 ps with the
-# pins hung on the nearest leaf (run pass-1).
+# pin's clock arrives after the registers' mean. Pads of clock_balance.tcl
+# then bring an SRAM whose climb overshot back toward the mean. A late SRAM
+# clock failed the write data's hold by up to 191 ps (run pass-1), and an
+# early one cost the register file's write data 120 ps of setup (pass-2),
+# so each macro is aimed at the mean. Taking an overshooting climb back left
+# one bank 73 ps late once the tree was padded (run pass-3, first attempt).
+# Needs clock_balance.tcl.
 
 namespace eval sram_clock {
-  variable early_limit 60.0
   variable max_rounds  6
+  variable pad_rounds  4
   variable buffer_gap  3.0
 }
 
@@ -51,15 +53,6 @@ proc sram_clock::tree {} {
   return $tree
 }
 
-proc sram_clock::register_mean {} {
-  set pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 proc sram_clock::arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -76,8 +69,8 @@ proc sram_clock::timer_pins {} {
 # Hangs each SRAM clock pin (dbITerm) on the tree; returns nothing, reports
 # each pin's level and arrival.
 proc sram_clock::hang {iterms buffer_master} {
-  variable early_limit
   variable max_rounds
+  variable pad_rounds
   variable buffer_gap
 
   set block [ord::get_db_block]
@@ -137,39 +130,22 @@ proc sram_clock::hang {iterms buffer_master} {
       error "sram_clock: the timer has no pin $pin_name"
     }
     lappend entries [dict create pin $pin_name timer_pin [dict get $timer_pins $pin_name] buffer $buffer net $best_net \
-      previous "" previous_arrival "" done 0 \
-      distance [expr {$best_distance / double($dbu)}]]
+      iterm $iterm distance [expr {$best_distance / double($dbu)}]]
     incr index
   }
 
   # Climb while late, one level a round
-  for {set round 0} {$round <= $max_rounds} {incr round} {
+  for {set round 0} {$round < $max_rounds} {incr round} {
     estimate_parasitics -placement
-    set mean [sram_clock::register_mean]
+    set mean [clock_balance::register_mean]
     set moved 0
     set updated {}
     foreach entry $entries {
-      set arrival [sram_clock::arrival [dict get $entry timer_pin]]
-      set previous_arrival [dict get $entry previous_arrival]
-      if {$previous_arrival ne "" && $arrival < $mean - $early_limit} {
-        # Too early: back to the level below, and stop
-        [[dict get $entry buffer] findITerm A] connect [dict get $entry previous]
-        dict set entry net [dict get $entry previous]
-        dict set entry done 1
-        dict set entry arrival $previous_arrival
+      set parent [lindex [dict get $tree [dict get $entry net]] 0]
+      if {[sram_clock::arrival [dict get $entry timer_pin]] > $mean && $parent ne ""} {
+        [[dict get $entry buffer] findITerm A] connect $parent
+        dict set entry net $parent
         incr moved
-      } else {
-        dict set entry arrival $arrival
-        set parent [lindex [dict get $tree [dict get $entry net]] 0]
-        if {![dict get $entry done] && $arrival > $mean && $parent ne "" && $round < $max_rounds} {
-          dict set entry previous [dict get $entry net]
-          dict set entry previous_arrival $arrival
-          [[dict get $entry buffer] findITerm A] connect $parent
-          dict set entry net $parent
-          incr moved
-        } else {
-          dict set entry done 1
-        }
       }
       lappend updated $entry
     }
@@ -181,8 +157,24 @@ proc sram_clock::hang {iterms buffer_master} {
     }
   }
 
+  # Pads back toward the mean
+  set branches {}
+  foreach entry $entries {
+    set iterm [dict get $entry iterm]
+    dict set clock_balance::timer_pins $iterm [dict get $entry timer_pin]
+    lappend branches [list [[dict get $entry buffer] findITerm A] [list $iterm]]
+  }
+  for {set round 1} {$round <= $pad_rounds} {incr round} {
+    estimate_parasitics -placement
+    set added [clock_balance::pad $branches [clock_balance::register_mean]]
+    puts "sram_clock: pad round $round, $added pads added"
+    if {$added == 0} {
+      break
+    }
+  }
+
   estimate_parasitics -placement
-  set mean [sram_clock::register_mean]
+  set mean [clock_balance::register_mean]
   foreach entry $entries {
     set level [lindex [dict get $tree [dict get $entry net]] 1]
     set arrival [sram_clock::arrival [dict get $entry timer_pin]]
