@@ -14,7 +14,9 @@ include model/model.mk
 include tb/tb.mk
 include tb/gate.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
+include flow/signoff.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -30,12 +32,12 @@ signoff-early: ci-place
 # ---------------------------------------------------------------------------
 # Full sign-off, outside CI
 # ---------------------------------------------------------------------------
-# The project's own checks of the final layout run first: the scan shift
-# through every chain, the four-state run after reset, and the clock,
-# floorplan and pin reports of flow/flow.mk.
+# The project's own checks of the final layout: the scan shift through every
+# chain, the four-state run after reset, the clock, floorplan and pin reports
+# of flow/flow.mk, and the hand-off views with their read-back. make signoff
+# runs them and then the whole sign-off run (flow/signoff.mk).
 .PHONY: own-checks
 own-checks: final
-	$(MAKE) scan-sim xprop-sim final-checks
+	$(MAKE) scan-sim xprop-sim final-checks views
 
-signoff: final own-checks
-	signoff run $(CONFIG) -j $(SIGNOFF_J)
+signoff: signoff-all

@@ -8,7 +8,9 @@ FLOW_BUILD    := $(FLOW_ROOT)/build/flow
 FLOW_ORFS     := $(or $(FLOW_HOME),/opt/orfs/flow)
 FLOW_OPENROAD := openroad -no_splash -threads 8
 
-# One thread count for every run, so that results repeat exactly.
+# One thread count for every run, so that results repeat exactly. The count is
+# part of every stage's stamp, so another count on the command line redoes the
+# flow from synthesis.
 FLOW_CORES := 8
 
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/lazarette_spmm/base
@@ -196,7 +198,10 @@ $(CTS_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/cts.hash
 $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
 	$(ORFS_MAKE_CORNERS) do-5_1_grt
 
+# Detailed route needs about 49 GB, so memory and swap are checked first
+# (flow/eco.mk).
 $(ROUTE_ODB): $(GRT_ODB)
+	$(CHECK_MEMORY) $(ROUTE_MEMORY_GB) "detailed route"
 	$(ORFS_MAKE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/finish.hash

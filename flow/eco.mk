@@ -1,0 +1,76 @@
+# ==============================================================================
+# eco.mk: timing ECO on the routed database, and memory checks
+# ==============================================================================
+
+# The ECO reads the detailed route's database before fill. Its own database
+# then takes the place of 5_route.odb for the final stage, and 5_2_route.odb
+# stays as the database before the ECO.
+ECO_INPUT   ?= $(FLOW_RESULTS)/5_2_route.odb
+ECO_SDC     ?= $(FLOW_RESULTS)/5_1_grt.sdc
+ECO_DIR     ?= $(FLOW_RESULTS)
+ECO_LOGS    ?= $(FLOW_LOGS)
+ECO_REPORTS ?= $(FLOW_REPORTS)
+ECO_ODB     := $(ECO_DIR)/5_4_eco.odb
+ECO_THREADS ?= $(FLOW_CORES)
+
+# Peak memory in GB of detailed routing, with the swap counted (run pass-2,
+# 47.7 GB at 8 threads). The ECO's detailed route keeps the old wires as fixed
+# shapes in every routing window, and on pass-2's database its first pass grew
+# at the full route's rate, so it is given the same need.
+ROUTE_MEMORY_GB ?= 49
+ECO_MEMORY_GB   ?= $(ROUTE_MEMORY_GB)
+
+CHECK_MEMORY := $(FLOW_ROOT)/scripts/check_memory.sh
+
+ECO_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/eco.mk $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_session.tcl) \
+              $(CHECK_MEMORY)
+
+$(FLOW_STAMPS)/eco.hash: FLOW_INPUTS   = $(ECO_INPUTS)
+$(FLOW_STAMPS)/eco.hash: FLOW_SECTIONS = Design Routing Global_route
+
+# One ECO session: script, log stem, database
+define eco_session
+	$(ORFS_MAKE_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=$(2) LOG_DIR=$(ECO_LOGS) \
+	  NUM_CORES=$(ECO_THREADS) ECO_DATABASE=$(3) ECO_SDC=$(ECO_SDC) ECO_INPUT=$(ECO_INPUT) \
+	  ECO_DIR=$(ECO_DIR) ECO_REPORTS=$(ECO_REPORTS) ECO_OUTPUT=$(ECO_ODB) \
+	  && grep -q '^eco: wrote ' $(ECO_LOGS)/$(2).log
+
+endef
+
+# Repair, placement and global route in one session, detailed route and fill
+# in a second, so that a failed route can be run again from the first's
+# database. Each session must also end with its own 'eco: wrote' line, so that
+# one that stops early without an error still fails.
+define eco_stage
+	@mkdir -p $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb
+	$(call eco_session,eco,5_4_eco_repair,$(ECO_INPUT))
+	$(CHECK_MEMORY) $(ECO_MEMORY_GB) "ECO detailed route"
+	$(call eco_session,eco_route,5_4_eco_route,$(ECO_DIR)/5_4_eco_grt.odb)
+	@sed -n '/^ECO on /,/^antenna violations/p' $(ECO_LOGS)/5_4_eco_route.log
+endef
+
+.PHONY: eco eco-dev route-memory route-memory-bad
+eco: $(ECO_ODB)
+
+$(ECO_ODB): $(ECO_INPUT) $(FLOW_STAMPS)/eco.hash
+	$(eco_stage)
+
+# The same stage without stamps, on a copy of a routed database:
+# make eco-dev ECO_INPUT=... ECO_SDC=... ECO_DIR=... ECO_LOGS=... ECO_REPORTS=...
+eco-dev:
+	$(eco_stage)
+
+# ==============================================================================
+# Memory ahead of detailed routing
+# ==============================================================================
+
+route-memory:
+	$(CHECK_MEMORY) $(ROUTE_MEMORY_GB) "detailed route"
+
+# The check must stop on a need that no machine here meets.
+route-memory-bad:
+	@if $(CHECK_MEMORY) 4096 "detailed route"; then \
+	  echo "route-memory-bad: FAIL, 4096 GB passed"; exit 1; \
+	fi
+	@echo "route-memory-bad: the check stopped as required"

@@ -1,0 +1,78 @@
+# ==============================================================================
+# eco_route.tcl: detailed route, fill and table of the ECO
+# ==============================================================================
+
+source [file join [file dirname [info script]] eco_session.tcl]
+
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_DIR)
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# The first passes route only nets without wires, from their new guides. The
+# rest keep their wires, though later passes may move a neighbour's to clear a
+# violation. Every routing window is still built with the old wires as fixed
+# shapes, so the router needs about the memory of a full route.
+set drc_report $::env(ECO_REPORTS)/5_4_eco_drc.rpt
+file delete $drc_report
+set route_args [list -output_drc $drc_report -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set start [clock seconds]
+detailed_route {*}$route_args
+puts "eco: detailed route [expr {[clock seconds] - $start}] s"
+
+# A clean route leaves an empty report, so a missing one is a failure.
+if {![file exists $drc_report]} {
+  error "eco: detailed route wrote no violation report"
+}
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+set unrouted [expr {![design_is_routed]}]
+set antennas [check_antennas -report_file $::env(ECO_REPORTS)/5_4_eco_antennas.log]
+
+# ------------------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Before and after
+# ------------------------------------------------------------------------------
+
+eco_extract $eco_dir/5_4_eco_after.spef
+set before  [eco_read_figures $eco_dir/5_4_eco_before.txt]
+set changes [eco_read_figures $eco_dir/5_4_eco_changes.txt]
+set after   [eco_figures]
+
+puts "\nECO on [file tail $::env(ECO_INPUT)], extracted parasitics, slack in ps"
+puts [format "%-28s %10s %10s %10s" figure before after change]
+dict for {key value} $before {
+  set new [dict get $after $key]
+  puts [format "%-28s %10s %10s %10s" $key $value $new [format %g [expr {$new - $value}]]]
+}
+dict for {key value} $changes {
+  puts [format "%-28s %10s %10s %10s" $key "" $value ""]
+}
+puts [format "%-28s %10s %10d %10s" "route violations" "" $violations ""]
+puts [format "%-28s %10s %10d %10s" "unrouted nets" "" $unrouted ""]
+puts [format "%-28s %10s %10s %10s" "antenna violations" "" $antennas ""]
+
+if {$violations > 0 || $unrouted} {
+  error "eco: detailed route left $violations violations and unrouted nets ($unrouted), see $drc_report"
+}
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+
+write_db $::env(ECO_OUTPUT)
+puts "eco: wrote $::env(ECO_OUTPUT)"

@@ -1,0 +1,75 @@
+# ==============================================================================
+# eco_session.tcl: database, constraints and figures of an ECO session
+# ==============================================================================
+
+# ECO_DATABASE and ECO_SDC name the database and the SDC written by the
+# route stage. Both corners of CORNERS are loaded.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DATABASE)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The final report's extraction, with the SPEF read once for each corner: read
+# once, it left fast-corner hold a few ps off sign-off's.
+define_process_corner -ext_model_index 0 X
+
+proc eco_extract {spef} {
+  set start [clock seconds]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  puts "eco: extraction [expr {[clock seconds] - $start}] s, [file tail $spef]"
+}
+
+# ------------------------------------------------------------------------------
+# Figures for the before-and-after table
+# ------------------------------------------------------------------------------
+
+proc eco_logic_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A dict of figures: setup and hold slack in ps for each corner, the
+# violation counts of the slew and capacitance limits and the count of logic
+# cells. The fanout count is left out, because it crashed the tool (signal 11
+# in CheckFanouts) on this design.
+proc eco_figures {} {
+  set figures [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach {key delay} {setup max hold min} {
+      set path_end [find_timing_paths -corner $corner -path_delay $delay]
+      dict set figures "$key $corner" [format %.1f [get_property $path_end slack]]
+    }
+  }
+  dict set figures "max slew violations"        [sta::max_slew_violation_count]
+  dict set figures "max capacitance violations" [sta::max_capacitance_violation_count]
+  dict set figures "logic cells"                [eco_logic_cells]
+  return $figures
+}
+
+proc eco_write_figures {figures file_name} {
+  set channel [open $file_name w]
+  puts $channel $figures
+  close $channel
+}
+
+proc eco_read_figures {file_name} {
+  set channel [open $file_name]
+  set figures [read $channel]
+  close $channel
+  return $figures
+}
