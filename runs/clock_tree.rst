@@ -71,7 +71,46 @@ lay between 507 and 569 ps (mean 532) at SS against a register mean of 519,
 exactly 50 ps from the mean at the late end, and 45 ps at FF. The flow
 therefore pads to the 99th percentile of the leaves instead.
 
-3 Not done
+3 In the flow (run pass-3)
+=========================
+
+The flow of commit 33333c3 pads to the 99th percentile of the leaf branches'
+means, which came to 527.5 ps on the placement of pass-2. The tree step's log
+gives the rounds:
+
+.. code-block:: text
+
+   clock_balance: register mean 477.2 ps before
+   clock_balance: gate round 5, target 527.5 ps, 2 pads added, register mean now 510.5 ps
+   clock_balance: leaf round 3, target 527.5 ps, 434 pads added, register mean now 526.9 ps
+   sram_clock: u_cache.g_bank[0].u_data_ram.u_macro/clk on clknet_5_10_0_clk_regs (level 10, ...),
+               arrival 517.8 ps, -9.6 ps from the register mean
+
+It added 2,335 pads (132 at clock gates, 2,200 at leaves, 3 at SRAM clocks).
+``make clock-report`` on the tree after repair (``4_cts.odb``, placement
+estimate) compares with pass-2's tree as follows.
+
+===================================== =============== ===============
+Figure, placement estimate            pass-2          pass-3
+===================================== =============== ===============
+Registers at SS, min to max (ps)      393.2 to 568.4  448.8 to 559.2
+Register spread at SS (ps)            175.2           110.4
+Port registers from the mean, SS (ps) 89.0            44.6
+SRAM clock pins from the mean, SS     40.0            11.7
+Register spread at FF (ps)            107.9           71.2
+Port registers from the mean, FF (ps) 66.1            36.5
+===================================== =============== ===============
+
+The earliest registers (down to 449 ps) sit on nets that drive registers and
+further buffers together, which the balance does not pad, because a pad there
+would also delay the branches below. Hold repair still added 18,304 HB4 delay
+cells (5,399 more than pass-2). Of their chains, 13,011 end at a scan input:
+the scan links between neighbouring flops are shorter than the hold time of
+the SI pin at FF plus the 8 ps uncertainty and the 15 ps margin, however well
+the clock is balanced. The tree is therefore not the cause of the hold cells'
+number, and the chain links or the margin on them are the next lever.
+
+4 Not done
 ==========
 
 No trial rebuilt the trunk or the H branches at the west and east edges,
