@@ -24,6 +24,9 @@ place-8a  322a2e8 6       detailed place   -64.3    -2,497      8.0   -        -
 place-8b  a06d52e 6       detailed place   -46.6    -2,416      8.2   -        -    19,499    ``placement.rst``
 pass-1    a06d52e 6       detailed route   -109.9   -           -192  0        -    -         ``first_pass.rst``
 pass-2    7ad6ca3 6       GDS, sign-off    -238.3   -63,370     -105  0        0    21,717    ``second_pass.rst``
+cts-1..5  7ad6ca3 6       clock tree trial -        -           -     -        -    -         ``clock_tree.rst``
+cts-6     7ad6ca3 6       clock tree       -22.0    -63         15.0  -        -    21,302    ``clock_tree.rst``
+pass-3    7ad6ca3 6       global route     -13.2    -212        6.3   0        -    22,443    ``third_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -37,6 +40,14 @@ the fast corner's after the tree's repair. Its detailed route was killed out
 of memory, so it has no DRC count. The synthesis areas are Yosys's,
 and the placed area is the project's cell report of the placed database, so
 the two are not directly comparable.
+
+The trials cts-1 to cts-5 ran on the placement of pass-2 with the flow of
+commit 84b60e5 and the trial scripts that became ``flow/clock_balance.tcl``;
+they were judged at the placement estimate before repair and have no timing
+figures. cts-6 is the tree stage of commit 186f156 (chains restitched by
+leaf) on the same placement, with its figures taken as pass-3's. The flow of pass-3 is that of commit 61b4c89; its WNS, TNS and hold
+are the flow's own figures after the tree's repair (flow mode, placement
+estimate, hold at FF), and its area is the database's after the tree.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on

@@ -110,7 +110,64 @@ the SI pin at FF plus the 8 ps uncertainty and the 15 ps margin, however well
 the clock is balanced. The tree is therefore not the cause of the hold cells'
 number, and the chain links or the margin on them are the next lever.
 
-4 Not done
+4 Scan links by leaf (run cts-6)
+===============================
+
+A timing run on the padded tree before repair (cts-4's database, FF, flow
+mode) put 13,980 scan inputs and 3,006 data inputs below the 15 ps hold
+margin, 6,495 of the scan inputs below zero. Grouped by the clock arrival
+of their two flops, 4,951 of those 6,495 links had the capture flop at most
+10 ps later than the launch flop, or earlier, so skew was not their cause.
+
+.. code-block:: text
+
+   Startpoint: u_cache.fill_write_data[223]$_DFFE_PP_
+   Endpoint: bypass_data[449]$_DFF_P_
+                      298.2  298.2   clock network delay (propagated)
+     2    2.0   18.1   30.9  329.1 v u_cache.fill_write_data[223]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                      361.6  361.6   clock network delay (propagated)
+                        8.0  369.6   clock uncertainty
+                       -5.1  364.5   clock reconvergence pessimism
+                        5.9  370.4   library hold time
+                             -41.2   slack (VIOLATED)
+
+The chains are stitched by location at placement, so consecutive flops sit
+on different leaves and share only the trunk, and the 5% early and late
+derates on the rest of their clock paths, about 300 ps at FF, cost each such
+link about 30 ps. Reordering windows of 8 or 16 consecutive flops by arrival
+cut the negative scan inputs only to 5,709 and 5,285. Restitching each chain
+leaf by leaf (``flow/scan_reorder.tcl``, commit 186f156) cut them to 950
+(2,053 below the margin), and the scan wires grew from 58.4 to 67.9 mm, 0.7%
+of all wire.
+
+The tree stage with the restitch (run cts-6, same placement and flow
+otherwise) then gave this:
+
+.. code-block:: text
+
+   scan_reorder: 2569 leaves in 16 chains, 22141 scan inputs moved, 0 buffers removed
+   [INFO RSZ-0046] Found 5801 endpoints with hold violations.
+       final |       2 |    3215 |            0 |    +2.4% |  15.002 |   0.000 | u_ingress.slots[2].slot_data[228]$_DFF_P_/SI
+
+========================== ============ ============
+Figure after the tree      pass-3       cts-6
+========================== ============ ============
+Endpoints below the margin 18,115       5,801
+HB4 delay cells            18,304       7,118
+Worst hold after repair    +6.3 ps      +15.0 ps
+Setup after setup repair   -13.2 ps     -22.0 ps
+Cells                      160,874      149,685
+Cell area                  22,443 um2   21,302 um2
+Utilization (own check)    not run      49.0%
+========================== ============ ============
+
+The own floorplan check on cts-6 traces 16 chains of 1,553 to 1,554 flops and
+fails only on utilization (49.0% against 46 +- 2). The worst setup endpoint
+of cts-6 is a clock gate's enable, which repair left 9 ps worse than in
+pass-3. cts-6 was not taken to global route, because the route of pass-3 held
+the machine's memory.
+
+5 Not done
 ==========
 
 No trial rebuilt the trunk or the H branches at the west and east edges,
