@@ -26,7 +26,7 @@ pass-1    a06d52e 6       detailed route   -109.9   -           -192  0        -
 pass-2    7ad6ca3 6       GDS, sign-off    -238.3   -63,370     -105  0        0    21,717    ``second_pass.rst``
 cts-1..5  7ad6ca3 6       clock tree trial -        -           -     -        -    -         ``clock_tree.rst``
 cts-6     7ad6ca3 6       clock tree       -22.0    -63         15.0  -        -    21,302    ``clock_tree.rst``
-pass-3    7ad6ca3 6       global route     -13.2    -212        6.3   0        -    22,443    ``third_pass.rst``
+pass-3    7ad6ca3 6       GDS              -13.2    -212        6.3   0        0    22,443    ``third_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit

@@ -74,3 +74,65 @@ Global route took 17 minutes and 4.7 GB, with no overflow.
    M4             1480680        441511           29.82%             0 /  0 /  0
    Total          8491365       1995330           23.50%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 1451613 um
+
+4 Detailed route
+================
+
+Detailed route took 2 h 44 min at 8 threads (2 h 29 min in the router) and
+peaked at 48.8 GB with the 72 GB swap file beside the 47 GB of memory, during
+which the tree trial cts-6 and a CI rehearsal also ran. It ended with no
+violation after 9 iterations.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54692.
+   [INFO DRT-0199]   Number of violations = 7931.
+   [INFO DRT-0199]   Number of violations = 251.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 17:25:33, elapsed time = 02:29:25, memory = 43638.64 (MB), peak = 47646.61 (MB)
+   Elapsed time: 2:43:45[h:]min:sec. CPU time: user 66231.72 sys 2400.85 (698%). Peak memory: 48790128KB.
+
+5 Final database
+================
+
+Fill, the final report and the GDS took 14 minutes. The final database holds
+160,874 cells (22,443 um2, 5.3% SLVT). The project's reports on it, with the
+final SPEF, one corner a session:
+
+.. code-block:: text
+
+   corner WC             pins    min ps   mean ps    max ps   skew ps from mean ps
+   registers            24863     455.3     518.3     660.5     205.2        142.2
+   port registers         693     459.0     523.7     657.9     198.9        139.6
+   SRAM clock pins         11     489.7     506.2     533.4      43.7         28.6
+
+   corner TC             pins    min ps   mean ps    max ps   skew ps from mean ps
+   registers            24863     357.3     395.1     532.8     175.4        137.7
+   port registers         693     360.7     399.6     530.8     170.0        135.6
+   SRAM clock pins         11     373.4     385.9     411.8      38.3         21.7
+
+   corner BC             pins    min ps   mean ps    max ps   skew ps from mean ps
+   registers            24863     299.4     325.6     460.7     161.3        135.1
+   port registers         693     305.1     329.4     459.1     154.0        133.5
+   SRAM clock pins         11     306.1     317.6     342.5      36.4         19.5
+
+   check_floorplan: build/flow/results/asap7/lazarette_spmm/base/6_final.odb
+     utilization 50.8 % (target 46 +- 2)
+     SLVT share 5.3 % of 160874 cells (limit 28)
+     16 chains of 1553 to 1554 flops
+   VIOLATION: utilization 50.8 % is outside 46 +- 2 %
+
+The registers' mean and minimum match the estimate of the tree stage within
+a few picoseconds, but the routed tree has a late tail that the estimate did
+not show: the latest registers arrive 142 ps after the mean at SS and 135 ps
+at FF (estimate: 39 and 38), and some port registers are among them. The
+tail's leaves and nets have not been read yet, so its cause is open. The
+SRAM clock pins stay within 29 ps of the mean at every corner (pass-2: 50).
+
+6 Not done
+==========
+
+The project's scan shift and four-state simulations were not run on this
+netlist, nor were the views.
+The sign-off command was not run on this database as a whole; the figures
+above are the project's own reports.
