@@ -24,6 +24,16 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 sram_clock::hang $::sram_clock_pins [lindex $::env(CTS_BUF_LIST) 0]
 
 # ------------------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------------------
+
+# Links between leaves share only the trunk, and the clock derates then cost
+# their scan inputs about 30 ps of hold at FF (scan_reorder.tcl). The new
+# chain report replaces the placement's for the gate-level runs.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+scan_reorder::run $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_cts.txt
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 

@@ -12,7 +12,7 @@ GATE_THREADS   := 4
 GATE_TIMEOUT   := 600
 
 NETLIST ?= $(GATE_RESULTS)/6_final.v
-CHAINS  ?= $(GATE_RESULTS)/scan_chains.txt
+CHAINS  ?= $(GATE_RESULTS)/scan_chains_cts.txt
 
 # One build folder per netlist name, so that the final and the placed
 # netlists keep their own binaries.
