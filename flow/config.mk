@@ -138,6 +138,9 @@ export MAX_ROUTING_LAYER = M7
 # detailed routing at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Clock trunk layers (run grt-1 in runs/clock_tree.rst)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
 # ==============================================================================
 # Final report
 # ==============================================================================

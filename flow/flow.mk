@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py pins.tcl s
 PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl global_connect.tcl)
 CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl sram_clock.tcl \
                     scan_reorder.tcl global_connect.tcl)
-ROUTE_INPUTS     := $(FLOW_SDC)
+ROUTE_INPUTS     := $(FLOW_SDC) $(FLOW_DIR)/grt_pre.tcl
 FINISH_INPUTS    := $(FLOW_SDC) $(FLOW_DIR)/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.hash:     FLOW_INPUTS   = $(SYNTH_INPUTS)

@@ -27,6 +27,7 @@ pass-2    7ad6ca3 6       GDS, sign-off    -238.3   -63,370     -105  0        0
 cts-1..5  7ad6ca3 6       clock tree trial -        -           -     -        -    -         ``clock_tree.rst``
 cts-6     7ad6ca3 6       clock tree       -22.0    -63         15.0  -        -    21,302    ``clock_tree.rst``
 pass-3    7ad6ca3 6       GDS              -13.2    -212        6.3   0        0    22,443    ``third_pass.rst``
+grt-1     7ad6ca3 6       global route     -        -           -     0        -    -         ``clock_tree.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -48,6 +49,9 @@ figures. cts-6 is the tree stage of commit 186f156 (chains restitched by
 leaf) on the same placement, with its figures taken as pass-3's. The flow of pass-3 is that of commit 61b4c89; its WNS, TNS and hold
 are the flow's own figures after the tree's repair (flow mode, placement
 estimate, hold at FF), and its area is the database's after the tree.
+grt-1 routed pass-3's tree three times (signal layers, clock nets on M4 to M7,
+clock nets on M5 to M7) with the trial script of commit 928e502 and read the
+clock arrivals with global-route parasitics; it has no timing figures.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on

@@ -167,7 +167,60 @@ of cts-6 is a clock gate's enable, which repair left 9 ps worse than in
 pass-3. cts-6 was not taken to global route, because the route of pass-3 held
 the machine's memory.
 
-5 Not done
+5 The routed late tail (run grt-1)
+==================================
+
+Pass-3's final database, read at SS in ``func`` once with its extraction and
+once with the placement estimate, gives the same register mean (518.3 and
+520.3 ps), but the leaves' means differ from -35 to +118 ps (median -9.7, 90th
+percentile +26.6, 99th +89.4). The late leaves all sit below three clock gates
+that stand at x = 87 um in the channel between data RAM banks 0 and 1, with
+about 520 registers each spread from x = 3 to x = 192 um, on both sides of the
+banks. Their trunk nets cross the banks, which block M1 to M4:
+
+=============================== ========= ============ ============ ==========
+Net (pass-3 final)              spread    routed wire  wire delay,  wire delay,
+                                of pins   (um)         estimate     extracted
+=============================== ========= ============ ============ ==========
+``clknet_3_2_0__128670_``        102 um   217 (M4 75,  37 ps        106 ps
+                                          M5 138)
+``clknet_3_7_0__128646_``        120 um   204 (M4 115, 41 ps        83 ps
+                                          M5 82)
+=============================== ========= ============ ============ ==========
+
+The extraction's resistance and capacitance per micron match the estimate's
+M5 values (24 ohm and 0.16 fF per um on the first net, vias included); the
+wire is simply about twice as long as the estimate's Steiner tree, because
+the router takes the horizontal runs round the banks on M4 instead of over
+them on M6. The balance saw these gated groups early and padded their gates
+by up to four BUFx2 (about 80 ps), which the routed wire then made late.
+
+Global route on pass-3's tree (``4_cts.odb``), with global-route parasitics at
+SS, shows the same tail, so trials can be judged there:
+
+============================== ============ ============ ============
+Figure (ps, SS, global route)  signal       clock nets   clock nets
+                               layers       M4 to M7     M5 to M7
+============================== ============ ============ ============
+Register mean                  554.7        554.7        587.3
+Registers from the mean        126.7        126.7        86.1
+Port registers from the mean   125.1        125.1        70.4
+SRAM clock pins from the mean  41.9         41.9         52.5
+Total wire (um)                1,445,880    1,445,880    1,464,800
+M2 usage                       37.25%       37.25%       38.82%
+============================== ============ ============ ============
+
+With M4 as the lowest clock layer nothing changed: the router already kept
+the trunk on M4 and M5, and the leaf nets to the registers stay on M2 to M4
+in every case. With M5 to M7 the horizontal trunk runs move to M6 over the
+banks and the tail shrinks by 40 ps, but the net from the clock port to the
+root buffer doubles (108 to 221 um), which moves every register 33 ps later.
+The flow now routes the clock nets on M5 to M7 (``flow/grt_pre.tcl``), which
+is also what the tree's estimate assumes; pass-4 is the first run with it.
+The remaining tail is below the same three gates: their copies of the trunk
+still cross the banks.
+
+6 Not done
 ==========
 
 No trial rebuilt the trunk or the H branches at the west and east edges,

@@ -126,7 +126,9 @@ The registers' mean and minimum match the estimate of the tree stage within
 a few picoseconds, but the routed tree has a late tail that the estimate did
 not show: the latest registers arrive 142 ps after the mean at SS and 135 ps
 at FF (estimate: 39 and 38), and some port registers are among them. The
-tail's leaves and nets have not been read yet, so its cause is open. The
+tail comes from the trunk nets of three gated groups that cross the data RAM
+banks and were routed round them at twice the estimated length
+(``clock_tree.rst``, section 5, run grt-1). The
 SRAM clock pins stay within 29 ps of the mean at every corner (pass-2: 50).
 
 6 Not done
