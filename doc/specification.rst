@@ -352,6 +352,19 @@ nets, and sizing late leaves up, both loaded the trunk and widened the spread
 the port registers stay near the registers' mean, which the port budgets
 count from.
 
+Before the tree is built, a clock gate whose registers lie on both sides of a
+macro, or spread over more than 120 um (width plus height of their bounding
+box), is split (``flow/gate_clone.tcl``): its registers are grouped by the gap
+between the macros level with them, registers level with no macro join the
+nearest group, a group wider than 120 um is cut by k-means, and each group
+gets a copy of the gate, with the same clock, enable and scan enable, at its
+centre. The free trunk then crosses the data RAM banks, with buffers that the
+builder places and balances, instead of a gated tree's long nets: the banks
+block M1 to M4, and such nets were routed at twice their estimated length,
+which left registers up to 142 ps late in run pass-3 (``runs/clock_tree.rst``,
+sections 5 and 6). On the placement of pass-2 the split makes 62 copies of 29
+gates.
+
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the padded register tree afterwards, each through a BUFx12 of its own
 beside its pin edge. The buffer's input starts on the nearest free leaf and
@@ -361,10 +374,12 @@ toward the mean. A late SRAM clock costs hold at its write data, and an early
 one costs setup into it (the register file's write data in run pass-2), so
 each macro is aimed at the mean.
 
-Clock nets are routed on M4 to M7 (the platform's clock layers), and the tree
-is estimated with M5's resistance and capacitance, 19 ohm and 0.17 fF a
-micron, which lies between M4's and M7's. The root nets get the builder's
-double-spacing rule. Clock gates serve only enables shared by 64 flops or
+The clock nets that drive buffers and gates are routed on M5 to M7
+(``flow/grt_pre.tcl``), so that their horizontal runs cross the banks on M6;
+the leaf nets to the registers use the signal layers. The tree is estimated
+with M5's resistance and capacitance, 19 ohm and 0.17 fF a micron. The
+builder gives its root nets a non-default rule of its own (148 nets in run
+pass-4). Clock gates serve only enables shared by 64 flops or
 more (the lane buffers and other wide registers), because a gate's clock pin
 sits well ahead of its flops in the tree and its enable loses that time. The
 block is one flat level with no hardened partitions, so timing across a

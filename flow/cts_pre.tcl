@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_pre.tcl: clock wire layer and SRAM clock pins off the tree
+# cts_pre.tcl: clock wire layer, SRAM clock pins off the tree, gates split
 # ==============================================================================
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on
@@ -28,3 +28,10 @@ puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off [$clock_ne
 if {[llength $::sram_clock_pins] != 11} {
   error "cts_pre: expected 11 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates split by the spread of their registers
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] gate_clone.tcl]
+gate_clone::run
