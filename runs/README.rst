@@ -28,6 +28,8 @@ cts-1..5  7ad6ca3 6       clock tree trial -        -           -     -        -
 cts-6     7ad6ca3 6       clock tree       -22.0    -63         15.0  -        -    21,302    ``clock_tree.rst``
 pass-3    7ad6ca3 6       GDS              -13.2    -212        6.3   0        0    22,443    ``third_pass.rst``
 grt-1     7ad6ca3 6       global route     -        -           -     0        -    -         ``clock_tree.rst``
+cts-7     7ad6ca3 6       global route     +13.6    0           15.0  0        -    21,260    ``clock_tree.rst``
+cts-8     7ad6ca3 6       global route     +9.8     0           15.0  0        -    21,310    ``clock_tree.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -52,6 +54,11 @@ estimate, hold at FF), and its area is the database's after the tree.
 grt-1 routed pass-3's tree three times (signal layers, clock nets on M4 to M7,
 clock nets on M5 to M7) with the trial script of commit 928e502 and read the
 clock arrivals with global-route parasitics; it has no timing figures.
+cts-7 and cts-8 are the tree stage of pass-4's flow (commit b7cf7d7) with two
+versions of the clock gate split, on the same placement, taken to a trial
+global route; their WNS, TNS and hold are the tree stage's own after repair
+(flow mode, placement estimate, hold at FF against the 15 ps margin), and cts-8's
+split is the flow's from commit 147fa15 on.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on

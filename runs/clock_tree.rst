@@ -220,9 +220,65 @@ is also what the tree's estimate assumes; pass-4 is the first run with it.
 The remaining tail is below the same three gates: their copies of the trunk
 still cross the banks.
 
-6 Not done
+6 Clock gates split by region (runs cts-7 and cts-8)
+===================================================
+
+The three gates of section 5 and 24 others have registers spread over more
+than 120 um (width plus height of their bounding box), most of them on both
+sides of the data RAM banks. ``flow/gate_clone.tcl`` splits such a gate's
+registers into parts and gives each part a copy of the gate (same clock,
+enable and scan enable) at the part's centre, moved off any macro, before
+the tree is built; the free trunk then makes the crossing with buffers that
+the builder places and balances. Both trials ran the tree stage of pass-4's
+flow on the same placement, and then global route with the clock nets on M5
+to M7, read with global-route parasitics at SS.
+
+* cts-7 split each gate by k-means on location alone, into at most three
+  parts: 27 gates, 30 copies.
+* cts-8 first splits by the gap between the macros level with each register
+  (registers level with no macro join the nearest part, parts of fewer than 8
+  join the nearest other), then cuts a part wider than 120 um by k-means:
+  29 gates, 62 copies.
+
+================================ ============ ============ ============
+Figure                           pass-4       cts-7        cts-8
+================================ ============ ============ ============
+Clock gates (copies)             67           97 (30)      129 (62)
+Pads added by the balance        2,335        1,941        2,359
+Setup after repair, estimate     -22.0 ps     +13.6 ps     +9.8 ps
+HB delay cells                   7,118        7,082        7,189
+Cells; cell area (um2)           149,685;     149,153;     149,579;
+                                 21,302       21,260       21,310
+Global route, SS (ps):
+register mean                    606.3        580.9        592.3
+registers from the mean          103.5        128.8        51.0
+registers on leaves over +50     1,065        26           15
+port registers from the mean     47.3         31.4         29.2
+SRAM clock pins from the mean    19.8         23.3         42.3
+M2 usage; total wire (um)        40.08%;      39.45%;      37.70%;
+                                 1,477,392    1,464,444    1,450,085
+================================ ============ ============ ============
+
+In cts-7 the tail is down to 26 registers on three leaves, all below the west
+copy of the gate whose registers span 285 um: k-means gave that copy the
+registers of the channel east of data RAM bank 0 as well, so its net to them
+still crosses the bank (91 ps of wire at global route). cts-8's split by gap
+is meant to remove exactly that case, and it does: in cts-8 the latest
+register is 51 ps after the mean and the register spread is 101 ps at global
+route (pass-4: 104 and 177), the port registers lie within 30 ps of the mean,
+and the total wire is 1.8% shorter. The SRAM clock pins move out to 42 ps
+from the mean (pass-4: 20); the SRAM clock step aims them with the placement
+estimate, and why they moved was not read. After setup
+repair the worst endpoint of cts-7 and cts-8 is a register's data input
+(``u_cache.u_fill_fifo.entry_tag``, ``u_root.sum_near_difference``), no
+longer a clock gate's enable as in pass-4; why the enables gained was not
+read. The flow takes cts-8's split from commit 147fa15 on; it has not been
+routed.
+
+7 Not done
 ==========
 
-No trial rebuilt the trunk or the H branches at the west and east edges,
-which would pull the late tail in at its cause. No trial was routed; each was
-judged at the estimate only.
+No trial rebuilt the trunk or the H branches at the west and east edges. The
+trials cts-1 to cts-6 were judged at the placement estimate only, and grt-1,
+cts-7 and cts-8 at global route; none of the trials was routed in detail,
+and the SRAM clock step still aims with the placement estimate.
