@@ -18,19 +18,19 @@ a channel. The ports, packets and registers are those of the interface
 datasheet, and this datasheet gives what the chip needs to place, power, clock
 and time the copies.
 
-The block is **not signed off**. Every figure here that comes from a layout
-is from run pass-2, which took the RTL of commit ``7ad6ca3`` through the flow
-of commit ``84b60e5`` to a routed GDS. The full sign-off run on pass-2
-**FAILED**: setup at SS, hold at every corner, slew and capacitance limits and
-the clock skew at the port registers are missed (run record *First full pass
-to GDS: run pass-2*, section 7). The figures of pass-2 are gathered, each with
-its run, in section 13, and the clock insertion delay, the port timing, the
-scan chain lengths and the power will change with the next pass. Sections 2
-to 12 give the rules that the specification, the constraints and the pin and
-grid scripts fix, and the few measured figures among them name their run.
+The block is **not signed off**. The figures here that come from a layout
+are from run pass-4, which took the RTL of commit ``7ad6ca3`` through the
+flow of commit ``b7cf7d7`` to a routed GDS, unless a figure names run pass-2.
+The full sign-off run on pass-4 **FAILED**: setup at SS, hold at every
+corner, and slew and capacitance limits are missed (run record *Third full
+pass to GDS: run pass-4*, section 6). The figures of the layout are gathered,
+each with its run, in section 13, and the clock insertion delay, the port
+timing and the power will change with the next pass. Sections 2 to 12 give
+the rules that the specification, the constraints and the pin and grid
+scripts fix, and the few measured figures among them name their run.
 
 The hand-off views were written by ``make views`` from the final database of
-pass-2 and are listed below. They are in ``build/views/``, whose
+pass-4 and are listed below. They are in ``build/views/``, whose
 ``README.txt`` describes each file.
 
 =================================== ============================================================
@@ -351,7 +351,7 @@ route of pass-2 ran on a 47 GB host with a 72 GB swap file.
 =======================================
 
 The figures below come from the layout and are to be replaced when a later run
-passes sign-off. Run pass-2 (RTL ``7ad6ca3``, flow ``84b60e5``) **failed
+passes sign-off. Run pass-4 (RTL ``7ad6ca3``, flow ``b7cf7d7``) **failed
 sign-off**, so none of them is final. SS and FF are the flow corners WC (0.63
 V) and BC (0.77 V), and the paths under ``check/`` are those of the views
 folder.
@@ -359,30 +359,28 @@ folder.
 ================================ ============================================== ====== ========================
 Figure                           Value                                          Run    Source
 ================================ ============================================== ====== ========================
-Sign-off verdict                 **FAIL**: setup, hold, slew and capacitance,   pass-2 sign-off run, run record
-                                 clock skew at the port registers                      section 7
-Setup slack, ``func``, SS        **-238 ps** (1,879 endpoints)                  pass-2 sign-off ``slack``
-Hold slack, ``func``, SS, TT, FF **-77, -96, -105 ps**                          pass-2 sign-off ``slack``
-Clock insertion at SS            min 346.0, registers' mean 425.5, max 546.1 ps pass-2 ``check/clock_ss.txt``
+Sign-off verdict                 **FAIL**: setup, hold, slew and capacitance    pass-4 sign-off run, run record
+                                                                                       section 6
+Setup slack, ``func``, SS        **-182 ps** (1,288 endpoints)                  pass-4 sign-off ``slack``
+Hold slack, SS, TT, FF           **-46, -61, -67 ps** in both modes             pass-4 sign-off ``slack``
+Clock insertion at SS            min 410.2, registers' mean 488.2, max 624.4 ps pass-4 ``check/clock_ss.txt``
                                  (no derate)
-Clock insertion at FF            min 231.8, registers' mean 273.5, max 396.1 ps pass-2 ``check/clock_ff.txt``
+Clock insertion at FF            min 285.4, registers' mean 317.1, max 435.5 ps pass-4 ``check/clock_ff.txt``
                                  (no derate)
-Registers' mean in sign-off      442.7, 337.8, 278.8 ps at SS, TT, FF (sign-off pass-2 sign-off ``clocks``
-                                 parasitics and derates)
-Port registers from the mean     **115.7, 117.5, 118.4 ps** at SS, TT, FF       pass-2 sign-off ``clocks``
-                                 (limit 50 ps)
+Port registers from the mean     48.8, 22.7, 18.1 ps at SS, TT, FF (limit 50    pass-4 ``make final-checks``
+                                 ps; the project's clock report, final SPEF)
+Port registers in sign-off       within the 50 ps limit at every corner         pass-4 sign-off ``clocks``
+Clock-pin slew at TT             **126 ps** on 24 pins (limit 60 ps)            pass-4 sign-off ``clocks``
 ``clk`` pin capacitance          17.15 fF at SS, 17.64 fF at FF                 pass-2 Liberty models
-Scan chain lengths               1,553 flops (chain 0), 1,554 (chains 1 to 15)  pass-2 ``make scan-sim``
-Inverting chains                 chain 0 only                                   pass-2 ``make scan-sim``
-``scan_out`` unknown after reset 4 of 16 bits                                   pass-2 ``make xprop-sim``
-Power at SS, ``func``, 1.0 GHz   108.4 mW (``workload``, 5,127 ns, 555.5 nJ)    pass-2 sign-off ``power``
-Power by group                   clock 15.5, sequential 18.2, combinational     pass-2 sign-off ``power``
-                                 14.4, SRAMs 60.3 mW (leakage 3.8 mW in all)
-Power of 32 copies at SS         3.47 W (32 x 108.4 mW)                         pass-2 arithmetic
-Static IR drop, ``VDD``          1.83% (11.5 mV) at the tag RAM, limit 3%       pass-2 sign-off ``ir``
-Static IR drop, ``VSS``          1.66% (10.4 mV) at the tag RAM, limit 3%       pass-2 sign-off ``ir``
-Wire above M7                    none (M7 12,631 um of 1,151,860 um)            pass-2 sign-off ``routing``
-Detailed route, 8 threads        48.9 GB peak, 2 h 33 min                       pass-2 router log
+Scan chain lengths               1,553 flops (chain 0), 1,554 (chains 1 to 15)  pass-4 ``make scan-sim``
+Inverting chains                 chain 0 only                                   pass-4 ``make scan-sim``
+``scan_out`` unknown after reset 3 of 16 bits                                   pass-4 ``make xprop-sim``
+Power at SS, ``func``, 1.0 GHz   110.6 mW (``workload`` activity)               pass-4 sign-off ``power``
+Power of 32 copies at SS         3.54 W (32 x 110.6 mW)                         pass-4 arithmetic
+Static IR drop, ``VDD``          1.84% (11.6 mV), limit 3%                      pass-4 sign-off ``ir``
+Static IR drop, ``VSS``          1.67% (10.5 mV), limit 3%                      pass-4 sign-off ``ir``
+Wire above M7                    none (1,182,320 um of wire in all)             pass-4 sign-off ``routing``
+Detailed route, 8 threads        48.7 GB peak, 3 h 4 min                        pass-4 router log
 ================================ ============================================== ====== ========================
 
 The worst arcs of each bus in the Liberty models of run pass-2 are listed

@@ -30,6 +30,7 @@ pass-3    7ad6ca3 6       GDS              -13.2    -212        6.3   0        0
 grt-1     7ad6ca3 6       global route     -        -           -     0        -    -         ``clock_tree.rst``
 cts-7     7ad6ca3 6       global route     +13.6    0           15.0  0        -    21,260    ``clock_tree.rst``
 cts-8     7ad6ca3 6       global route     +9.8     0           15.0  0        -    21,310    ``clock_tree.rst``
+pass-4    7ad6ca3 6       GDS, sign-off    -182.1   -46,310     -67   0        0    21,302    ``fourth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -60,6 +61,10 @@ global route; their WNS, TNS and hold are the tree stage's own after repair
 (flow mode, placement estimate, hold at FF against the 15 ps margin), and cts-8's
 split is the flow's from commit 147fa15 on.
 
+The flow of pass-4 is that of commit b7cf7d7 (chains restitched by leaf, clock
+nets on M5 to M7) on pass-2's placement; its figures are its full sign-off
+run's, with extracted parasitics (hold at FF).
+
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on
-pass-2, and the sign-off check ``record`` compares later runs with it.
+pass-4, and the sign-off check ``record`` compares later runs with it.

@@ -72,7 +72,7 @@ exactly 50 ps from the mean at the late end, and 45 ps at FF. The flow
 therefore pads to the 99th percentile of the leaves instead.
 
 3 In the flow (run pass-3)
-=========================
+==========================
 
 The flow of commit 33333c3 pads to the 99th percentile of the leaf branches'
 means, which came to 527.5 ps on the placement of pass-2. The tree step's log
@@ -111,7 +111,7 @@ the clock is balanced. The tree is therefore not the cause of the hold cells'
 number, and the chain links or the margin on them are the next lever.
 
 4 Scan links by leaf (run cts-6)
-===============================
+================================
 
 A timing run on the padded tree before repair (cts-4's database, FF, flow
 mode) put 13,980 scan inputs and 3,006 data inputs below the 15 ps hold
@@ -221,7 +221,7 @@ The remaining tail is below the same three gates: their copies of the trunk
 still cross the banks.
 
 6 Clock gates split by region (runs cts-7 and cts-8)
-===================================================
+====================================================
 
 The three gates of section 5 and 24 others have registers spread over more
 than 120 um (width plus height of their bounding box), most of them on both
