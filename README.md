@@ -11,8 +11,10 @@ with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 
 The design is **not signed off**. The latest full sign-off run is that of run
 pass-4 (RTL frozen at commit `7ad6ca3`, flow of commit `b7cf7d7`), which ends
-**SIGNOFF FAIL** (25 groups passed; `clocks` failed on clock-pin slew, `slack` and `electrical` open on setup, hold, slew and capacitance, while the port registers now pass); each miss stands in `signoff/pending` with its figure and cause
-(`runs/fourth_pass.rst`). Pass-4 is the first routed run with the scan chains
+**SIGNOFF FAIL**: 25 groups pass; `clocks` fails on clock-pin slew (the
+port registers now pass), and `slack` and `electrical` stay open on setup,
+hold, slew and capacitance. Each miss stands in `signoff/pending` with its
+figure and cause (`runs/fourth_pass.rst`). Pass-4 is the first routed run with the scan chains
 restitched leaf by leaf after the tree and the clock nets on M5 to M7. The
 late registers of its routed tree sit below clock gates whose gated nets cross
 the data RAM banks; the flow now splits such gates by the gaps between the
@@ -52,7 +54,7 @@ whose placement pass-4 still uses (`runs/placement.rst`).
 | DRC (kit deck) and LVS | clean | PASS both; DRC on 137 of 684 windows, LVS by metal trace with the SRAMs as LEF pins | pass-4 sign-off |
 | Scan chains on the final netlist | 16, near-equal, each from `scan_in` to `scan_out` | 16 chains of 1,553 to 1,554 flops in the restitched order, SCAN PASS | pass-4 `make scan-sim` |
 | Control outputs known after reset | none unknown | XPROP PASS | pass-4 `make xprop-sim` |
-| Hand-off views read back | LEF, Liberty, netlist, SPEF, SDC agree with the database | `make views` PASS (each read-back fails on a planted fault, `make views-check-bad`); the FF model in `shift` misses the `scan_en` hold budget by 25 ps | pass-4 `make views` |
+| Hand-off views read back | LEF, Liberty, netlist, SPEF, SDC agree with the database | `make views` PASS (the planted-fault test of the read-backs, `make views-check-bad`, ran on pass-2's views); the FF model in `shift` misses the `scan_en` hold budget by 25 ps | pass-4 `make views` |
 
 ## Status
 
@@ -68,7 +70,8 @@ pass-4); the clock tree balanced by padding early gates and leaves up to the
 late edge leaves (pass-3); the scan chains restitched leaf by leaf after the
 tree, which cut the hold cells from 18,304 to 7,118 (pass-4); the clock nets
 on M5 to M7, which brought the port registers within 49 ps of the registers'
-mean on the routed, extracted database of pass-4 (own clock report; pass-3:
+mean on the routed, extracted database of pass-4 (sign-off `clocks` passes
+them; own clock report; pass-3:
 140 ps); the hand-off views with their read-back (`make views`) and the
 integration datasheet (`doc/integration.rst`); a memory check ahead of
 detailed routing; `make signoff` as one target that runs the flow, and then
