@@ -76,8 +76,8 @@ them; own clock report; pass-3:
 integration datasheet (`doc/integration.rst`); a memory check ahead of
 detailed routing; `make signoff` as one target that runs the flow, and then
 the project's own checks beside the whole sign-off run; CI, whose rehearsal
-on a clean clone with an empty HOME took 24 minutes (with a detailed route
-running beside it). The block is one flat level with no hardened partition,
+on a clean clone with an empty HOME took 22 minutes (commit 1697d1c).
+The block is one flat level with no hardened partition,
 so timing across a hierarchy does not apply (sign-off `levels`: not
 applicable).
 
