@@ -322,6 +322,14 @@ register before any logic. Flops and clock buffers are LVT, and SLVT is held
 to 28% of the cells. In ``shift`` the period is 10 ns, and the ports are held
 to 40% of it (50% on the east edge).
 
+Timing is repaired three times. Placement repairs design and setup against
+the placement estimate; the tree stage repairs setup with a 20 ps margin,
+hold with 15 ps, and design again after hold, at SS and FF together; and after
+global route the design and setup repair run once more with the global
+route's parasitics (``flow/grt_post.tcl``), because the routed wires of long
+single-load nets were the cause of the slew and setup misses of run pass-4.
+Hold is not repaired after global route (``runs/fifth_pass.rst``).
+
 9.1 Clock tree
 --------------
 

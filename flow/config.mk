@@ -133,13 +133,16 @@ export MAX_ROUTING_LAYER = M7
 # Global route
 # ==============================================================================
 
-# The repair pass with global-route parasitics is left out, because setup is
-# judged from the extracted final database and the pass costs as long as
-# detailed routing at this size.
+# The platform's own repair pass with global-route parasitics is left out,
+# because it repairs with the platform's don't-use list, which bars the tree
+# stage's delay cells and scan flop sizes. The project's pass
+# (flow/grt_post.tcl) repairs design, setup and hold after the route instead
+# (runs/fifth_pass.rst).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock trunk layers (run grt-1 in runs/clock_tree.rst)
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # ==============================================================================
 # Final report

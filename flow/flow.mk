@@ -13,6 +13,12 @@ FLOW_OPENROAD := openroad -no_splash -threads 8
 # flow from synthesis.
 FLOW_CORES := 8
 
+# Detailed route alone runs at 14 threads of the machine's 15, since nothing
+# else of the flow runs beside it. Its memory follows the routed area of a batch, not the
+# thread count (runs/first_pass.rst, section 4), so the count shortens the
+# route without raising its need. The count is part of the route's stamp.
+ROUTE_CORES := 14
+
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/lazarette_spmm/base
 FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/lazarette_spmm/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/lazarette_spmm/base
@@ -66,7 +72,7 @@ FLOORPLAN_INPUTS := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py pins.tcl s
 PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl global_connect.tcl)
 CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl gate_clone.tcl cts_post.tcl clock_balance.tcl sram_clock.tcl \
                     scan_reorder.tcl global_connect.tcl)
-ROUTE_INPUTS     := $(FLOW_SDC) $(FLOW_DIR)/grt_pre.tcl
+ROUTE_INPUTS     := $(FLOW_SDC) $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl
 FINISH_INPUTS    := $(FLOW_SDC) $(FLOW_DIR)/layer_rc.tcl
 
 $(FLOW_STAMPS)/synth.hash:     FLOW_INPUTS   = $(SYNTH_INPUTS)
@@ -79,6 +85,7 @@ $(FLOW_STAMPS)/cts.hash:       FLOW_INPUTS   = $(CTS_INPUTS)
 $(FLOW_STAMPS)/cts.hash:       FLOW_SECTIONS = Design Clock_tree Routing
 $(FLOW_STAMPS)/route.hash:     FLOW_INPUTS   = $(ROUTE_INPUTS)
 $(FLOW_STAMPS)/route.hash:     FLOW_SECTIONS = Design Clock_tree Routing Global_route
+$(FLOW_STAMPS)/route.hash:     FLOW_EXTRA    = ROUTE_CORES=$(ROUTE_CORES)
 $(FLOW_STAMPS)/finish.hash:    FLOW_INPUTS   = $(FINISH_INPUTS)
 $(FLOW_STAMPS)/finish.hash:    FLOW_SECTIONS = Design Routing Final_report
 
@@ -93,7 +100,7 @@ FLOW_CONFIG_SECTIONS = awk -v sections="$(FLOW_SECTIONS)" \
 # checkout with new file dates rebuilds nothing.
 $(FLOW_STAMPS)/%.hash: flow-always
 	@mkdir -p $(FLOW_STAMPS)
-	@{ echo "$(FLOW_TOOLS) $(subst $(FLOW_ROOT),.,$(FLOW_ARGS))"; $(FLOW_CONFIG_SECTIONS); \
+	@{ echo "$(FLOW_TOOLS) $(subst $(FLOW_ROOT),.,$(FLOW_ARGS))$(if $(FLOW_EXTRA), $(FLOW_EXTRA))"; $(FLOW_CONFIG_SECTIONS); \
 	   cd $(FLOW_ROOT) && sha256sum $(FLOW_INPUTS:$(FLOW_ROOT)/%=%); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
@@ -202,7 +209,7 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
 # (flow/eco.mk).
 $(ROUTE_ODB): $(GRT_ODB)
 	$(CHECK_MEMORY) $(ROUTE_MEMORY_GB) "detailed route"
-	$(ORFS_MAKE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_MAKE_CORNERS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/finish.hash
 	$(ORFS_MAKE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

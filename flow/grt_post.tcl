@@ -1,0 +1,48 @@
+# ==============================================================================
+# grt_post.tcl: repair with global-route parasitics
+# ==============================================================================
+
+# Design repair after the tree judges wires at the placement estimate. On the
+# global route of run pass-4 the routed wires put 683 pins over the slew limit
+# and 2 over the capacitance limit, against 757 and 4 at sign-off; they are
+# single loads 95 to 125 um behind BUFx2 and BUFx3 placement buffers. Design
+# repair with the global route's parasitics, followed by an incremental route
+# of what it changed, cleared every one of them in about two minutes and
+# raised the worst setup slack from -151 to -114 ps (trial grtrep-1 in
+# runs/fifth_pass.rst). Setup repair follows with the same parasitics and
+# the tree stage's 20 ps margin, on a fifth of the failing endpoints: on the
+# same database it took 12 minutes at 4 threads and brought the worst slack
+# to -20 ps and the total from -243 to -1.5 ns (trial grtrep-2). Hold repair
+# is not repeated here: in that trial it faced 1,388 endpoints and was still
+# far from done after several minutes, too slow for this stage, so hold stays
+# with the tree stage's repair and its 15 ps margin.
+
+# The stage has barred the platform's don't-use list again: the tree stage's
+# delay cells and scan flop sizes are allowed here as there (cts_post.tcl).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+
+# The wires changed by one repair are routed again before the next reads them.
+proc grt_post_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  estimate_parasitics -global_routing
+}
+
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN)  10
+repair_design_helper
+grt_post_reroute congestion_post_grt_design.rpt
+
+set ::env(TNS_END_PERCENT) 20
+repair_timing_helper -setup
+grt_post_reroute congestion_post_grt_timing.rpt
+
+global_connect
+check_placement -verbose
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+puts "grt_post: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+write_guides $::env(RESULTS_DIR)/route.guide
