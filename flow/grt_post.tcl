@@ -10,12 +10,16 @@
 # of what it changed, cleared every one of them in about two minutes and
 # raised the worst setup slack from -151 to -114 ps (trial grtrep-1 in
 # runs/fifth_pass.rst). Setup repair follows with the same parasitics and
-# the tree stage's 20 ps margin, on a fifth of the failing endpoints: on the
-# same database it took 12 minutes at 4 threads and brought the worst slack
-# to -20 ps and the total from -243 to -1.5 ns (trial grtrep-2). Hold repair
-# is not repeated here: in that trial it faced 1,388 endpoints and was still
-# far from done after several minutes, too slow for this stage, so hold stays
-# with the tree stage's repair and its 15 ps margin.
+# the tree stage's 20 ps margin, on a fifth of the failing endpoints; on the
+# same database the pass took 11 minutes at 4 threads, and after the
+# incremental route the worst slack was -14 ps and the total -0.7 ns (trial
+# grtrep-4); the worst hold slack went from -70 to -94 ps there. Design repair runs
+# without the tree stage's 20% slew and capacitance margin: with a 10%
+# margin it buffered 483 nets instead of 379, and setup repair then stopped
+# at -51 ps on a lane's operand register (grtrep-3). Hold is not repaired
+# here: on that database hold repair found 1,388 failing endpoints and had
+# not finished after 28 minutes (grtrep-2), so hold stays with the tree
+# stage's repair and its 15 ps margin.
 
 # The stage has barred the platform's don't-use list again: the tree stage's
 # delay cells and scan flop sizes are allowed here as there (cts_post.tcl).
@@ -30,8 +34,8 @@ proc grt_post_reroute {report} {
   estimate_parasitics -global_routing
 }
 
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN)  10
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN)  0
 repair_design_helper
 grt_post_reroute congestion_post_grt_design.rpt
 
