@@ -31,6 +31,12 @@ grt-1     7ad6ca3 6       global route     -        -           -     0        -
 cts-7     7ad6ca3 6       global route     +13.6    0           15.0  0        -    21,260    ``clock_tree.rst``
 cts-8     7ad6ca3 6       global route     +9.8     0           15.0  0        -    21,310    ``clock_tree.rst``
 pass-4    7ad6ca3 6       GDS, sign-off    -182.1   -46,310     -67   0        0    21,302    ``fourth_pass.rst``
+grtrep-1  7ad6ca3 6       global route     -113.6   -242,668    -     0        -    -         ``fifth_pass.rst``
+grtrep-2  7ad6ca3 6       global route     -20.0    -1,514      -     0        -    -         ``fifth_pass.rst``
+grtrep-3  7ad6ca3 6       global route     -51.4    -49,822     -     0        -    -         ``fifth_pass.rst``
+grtrep-4  7ad6ca3 6       global route     -13.6    -694        -     0        -    -         ``fifth_pass.rst``
+grtrep-5  7ad6ca3 6       global route     -51.4    -49,822     -     0        -    -         ``fifth_pass.rst``
+pass-5    7ad6ca3 6       GDS, own checks  -2.7     -3          -37   0        0    21,418    ``fifth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -64,6 +70,20 @@ split is the flow's from commit 147fa15 on.
 The flow of pass-4 is that of commit b7cf7d7 (chains restitched by leaf, clock
 nets on M5 to M7) on pass-2's placement; its figures are its full sign-off
 run's, with extracted parasitics (hold at FF).
+
+The trials grtrep-1 to grtrep-5 repaired pass-4's global-routed database
+with that route's parasitics (trial scripts outside the repository, the form
+of ``flow/grt_post.tcl`` for grtrep-3 to grtrep-5); their WNS and TNS are
+the worst over SS and FF in the flow mode with global-route parasitics, after
+the incremental route. Their hold is left out, because the flow mode's worst
+hold there lies on ``scan_en`` paths that sign-off does not time.
+
+Pass-5 is ``make signoff`` on a clean clone of commit ``c905798`` (gate
+split, clock layers, repair after global route). Its WNS and TNS are the
+flow mode's at global route after the repair of ``flow/grt_post.tcl``, its
+hold the worst at FF in ``func`` with global-route parasitics (a report
+session outside ``make``), its DRC the router's count, and its area that of
+the final database without taps and fill.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on
