@@ -16,10 +16,18 @@
 # grtrep-4); the worst hold slack went from -70 to -94 ps there. Design repair runs
 # without the tree stage's 20% slew and capacitance margin: with a 10%
 # margin it buffered 483 nets instead of 379, and setup repair then stopped
-# at -51 ps on a lane's operand register (grtrep-3). Hold is not repaired
-# here: on that database hold repair found 1,388 failing endpoints and had
-# not finished after 28 minutes (grtrep-2), so hold stays with the tree
-# stage's repair and its 15 ps margin.
+# at -51 ps on a lane's operand register (grtrep-3).
+#
+# Hold is repaired last, in the sign-off modes and not in the flow's: with
+# scan_en free, hold repair spent itself on paths from the scan_en port to
+# scan-enable pins that neither mode times, and had not finished after 28
+# minutes (grtrep-2). With scan_en held at 0 (func) and then at 1 (shift),
+# on the global route of run pass-6, it found 350 endpoints below a 10 ps
+# margin at FF (worst -37.0 ps, in func), cleared them in 130 s and 66 s at
+# one thread, and after the incremental route left -0.6 ps on one endpoint
+# with the setup slack unchanged (trials grthold-1 and grthold-2 in
+# runs/sixth_pass.rst). No setup margin binds it, since setup repair has
+# already worked down to the margin it could reach.
 
 # The stage has barred the platform's don't-use list again: the tree stage's
 # delay cells and scan flop sizes are allowed here as there (cts_post.tcl).
@@ -42,6 +50,14 @@ grt_post_reroute congestion_post_grt_design.rpt
 set ::env(TNS_END_PERCENT) 20
 repair_timing_helper -setup
 grt_post_reroute congestion_post_grt_timing.rpt
+
+set ::env(SETUP_SLACK_MARGIN) 0
+foreach scan_en_value {0 1} {
+  set_case_analysis $scan_en_value [get_ports scan_en]
+  repair_timing_helper -hold
+}
+unset_case_analysis [get_ports scan_en]
+grt_post_reroute congestion_post_grt_hold.rpt
 
 global_connect
 check_placement -verbose

@@ -37,6 +37,9 @@ grtrep-3  7ad6ca3 6       global route     -51.4    -49,822     -     0        -
 grtrep-4  7ad6ca3 6       global route     -13.6    -694        -     0        -    -         ``fifth_pass.rst``
 grtrep-5  7ad6ca3 6       global route     -51.4    -49,822     -     0        -    -         ``fifth_pass.rst``
 pass-5    7ad6ca3 6       GDS, own checks  -2.7     -3          -37   0        0    21,418    ``fifth_pass.rst``
+grthold-1 7ad6ca3 6       global route     -2.7     -           -0.6  -        -    -         ``sixth_pass.rst``
+grthold-2 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
+grthold-3 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -84,6 +87,14 @@ flow mode's at global route after the repair of ``flow/grt_post.tcl``, its
 hold the worst at FF in ``func`` with global-route parasitics (a report
 session outside ``make``), its DRC the router's count, and its area that of
 the final database without taps and fill.
+
+The trials grthold-1 to grthold-3 repaired hold on pass-6's global-routed
+database (the same as pass-5's) in ``func`` and then ``shift``, with
+``scan_en`` held by case analysis; grthold-3 is the form of
+``flow/grt_post.tcl`` from the commit that added them on. Their WNS is the
+worst at SS in ``func`` and their hold the worst at FF in ``func``, with the
+global route's parasitics after the incremental route; TNS, overflow and
+area were not read.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on

@@ -233,3 +233,13 @@ through the balance pads and the gate to the gated tree's four levels.
 order, SCAN PASS (10 s). ``make xprop-sim``: XPROP PASS, with 3 of the 16
 ``scan_out`` bits unknown after reset, as in pass-4. ``make final-checks``
 fails on utilization alone, 49.1% against 46 +- 2 (pass-4: 49.0%).
+
+5 The sign-off run of pass-5
+============================
+
+The sign-off run began at 10:07, beside the own checks. The machine was shut
+down at about 10:50, before the run had ended, and the build folder went
+with it, so pass-5 has no report of its own and none of its sign-off figures
+is used anywhere. The flow inputs of commit ``c905798`` were run again
+unchanged, as the release run pass-6 (``sixth_pass.rst``), which repeated
+pass-5's databases stage by stage and took its sign-off run to the end.
