@@ -328,7 +328,10 @@ hold with 15 ps, and design again after hold, at SS and FF together; and after
 global route the design and setup repair run once more with the global
 route's parasitics (``flow/grt_post.tcl``), because the routed wires of long
 single-load nets were the cause of the slew and setup misses of run pass-4.
-Hold is not repaired after global route (``runs/fifth_pass.rst``).
+Hold follows last there, with the 15 ps margin and no setup margin, in
+``func`` and then in ``shift`` (``scan_en`` held at 0 and then 1 by case
+analysis), since the flow's own mode also times paths from the ``scan_en``
+port that neither mode of sign-off times (``runs/sixth_pass.rst``, section 2).
 
 9.1 Clock tree
 --------------
