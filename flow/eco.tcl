@@ -102,9 +102,21 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # As after the tree, hold repair may use the LVT HB delay cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
+# Timing is repaired in the sign-off modes: the flow's mode leaves scan_en
+# free and also times paths from the scan_en port that neither mode times, on
+# which a hold repair at global route had not finished after 28 minutes
+# (grtrep-2 in runs/fifth_pass.rst). Setup is repaired in func (shift runs
+# at ten times the period), hold in func and then shift, with no setup margin
+# binding it, as after global route (flow/grt_post.tcl).
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
-repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) 0
+foreach scan_en_value {0 1} {
+  set_case_analysis $scan_en_value [get_ports scan_en]
+  repair_timing_helper -hold
+}
+unset_case_analysis [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Placement of new and resized cells

@@ -43,18 +43,26 @@ proc eco_logic_cells {} {
   return $count
 }
 
-# A dict of figures: setup and hold slack in ps for each corner, the
-# violation counts of the slew and capacitance limits and the count of logic
-# cells. The fanout count is left out, because it crashed the tool (signal 11
-# in CheckFanouts) on this design.
+# A dict of figures: setup slack in func and hold slack in func and shift,
+# in ps for each corner, with scan_en held as each mode holds it (the flow's
+# SDC leaves it free); the violation counts of the slew and capacitance
+# limits and the count of logic cells. The fanout count is left out, because
+# it crashed the tool (signal 11 in CheckFanouts) on this design.
 proc eco_figures {} {
   set figures [dict create]
-  foreach corner $::env(CORNERS) {
-    foreach {key delay} {setup max hold min} {
-      set path_end [find_timing_paths -corner $corner -path_delay $delay]
-      dict set figures "$key $corner" [format %.1f [get_property $path_end slack]]
+  foreach {mode scan_en_value} {func 0 shift 1} {
+    set_case_analysis $scan_en_value [get_ports scan_en]
+    foreach corner $::env(CORNERS) {
+      foreach {key delay} {setup max hold min} {
+        if {$mode eq "shift" && $key eq "setup"} {
+          continue
+        }
+        set path_end [find_timing_paths -corner $corner -path_delay $delay]
+        dict set figures "$key $mode $corner" [format %.1f [get_property $path_end slack]]
+      }
     }
   }
+  unset_case_analysis [get_ports scan_en]
   dict set figures "max slew violations"        [sta::max_slew_violation_count]
   dict set figures "max capacitance violations" [sta::max_capacitance_violation_count]
   dict set figures "logic cells"                [eco_logic_cells]

@@ -74,3 +74,76 @@ The block that grthold-3 ran is the last step of ``flow/grt_post.tcl`` from
 the commit that added this section on. No routed run has used it yet, so its
 effect on sign-off's extracted hold is not measured, and the release run
 below was built without it.
+
+3 Run pass-6
+============
+
+============================== ================ =========================
+Stage                          Wall time        Peak memory
+============================== ================ =========================
+Synthesis                      5 min            (not read)
+Floorplan                      1 min            (not read)
+Placement                      8 min            2.0 GB
+Clock tree                     40 min           3.3 GB
+Global route with repair       55 min           4.9 GB
+Detailed route, 14 threads     2 h 11 min       48.8 GB
+Fill and final report          4 min            (not read)
+GDS                            16 min           (not read)
+============================== ================ =========================
+
+The flow took 4 h 19 min from an empty ``build`` to the final GDS (10:47 to
+15:06). Every stage repeated pass-5: the tree stage split 29 gates into 62
+copies and its repair found 6,837 setup and 5,880 hold endpoints as in
+pass-5; the global route's repair ended at -2.74 ps with no slew or
+capacitance violation, as in pass-5; and the detailed route went through
+the same violation counts (53,203 after the first iteration, 0 after the
+eighth) to the same 1,175,024 um of wire and 1,658,429 vias. The route took
+14 minutes longer than pass-5's (its second iteration 47 minutes), because
+the trials of section 2 ran beside it: they took about 5 GB, the router then
+kept up to 21 GB in swap, and for some minutes the router waited on swap
+with the machine's CPU 90% idle. Its own peak was 47.6 GB (pass-5: 47.7).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 53203.
+   [INFO DRT-0267] cpu time = 06:00:15, elapsed time = 00:32:01, memory = 44029.92 (MB), peak = 45603.39 (MB)
+   [INFO DRT-0199]   Number of violations = 7156.
+   [INFO DRT-0267] cpu time = 08:32:11, elapsed time = 00:47:20, memory = 44398.38 (MB), peak = 47646.46 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 22:39:39, elapsed time = 02:01:46, memory = 41936.87 (MB), peak = 47646.46 (MB)
+   Elapsed time: 2:11:03[h:]min:sec. CPU time: user 83144.87 sys 4317.52 (1112%). Peak memory: 48789976KB.
+
+4 Trial: the ECO stage's repair on pass-6's routed database
+===========================================================
+
+Trial eco-6 ran the first session of the ECO stage (``flow/eco.tcl``, in
+the form that repairs setup in ``func`` and hold in ``func`` and then
+``shift``, as after global route) on a copy of pass-6's ``5_2_route.odb``,
+at two threads beside the final stage, with ``make eco-dev`` and a memory
+need of 4,096 GB, so that the memory check stopped it before the ECO's
+detailed route. The extraction took 4 minutes and the repairs 8.
+
+.. code-block:: text
+
+   eco: before {setup func WC} -15.5 {hold func WC} -19.6 {setup func BC} 312.1 {hold func BC} -36.9
+               {hold shift WC} 25.1 {hold shift BC} 9.1 {max slew violations} 77 {max capacitance violations} 0
+   [INFO RSZ-0034] Found 48 slew violations.
+   [INFO RSZ-0038] Inserted 27 buffers in 49 nets.
+   [INFO RSZ-0094] Found 1574 endpoints with setup violations.
+       final |  0 | 1103 | 0 | 1 | 2 | +0.0% | 8.918 | -910.4 | 0.0 | 10 | u_stationary.u_chunker.fiber_index\[15\]$_SDFFE_PP0P_/D
+   [INFO RSZ-0051] Resized 1103 instances: 12 up, 0 up match, 0 down, 1091 VT
+   [INFO RSZ-0046] Found 784 endpoints with hold violations.
+   [INFO RSZ-0033] No hold violations found.
+   eco: 1925 cells changed, 4199 nets touched, 3268 wires destroyed
+
+With the extracted parasitics of the routed database, the figures before
+the repair are those of sign-off (section 5): setup -15.5 ps at SS, hold
+-19.6 ps at SS and -36.9 ps at FF in ``func``, and 77 pins over the slew
+limit. Design repair buffered 49 nets, setup repair worked on half of the
+1,574 endpoints below its 20 ps margin, mostly by threshold voltage
+(1,091 of 1,103 resized cells), and ended at +8.9 ps, and hold repair in
+``func`` left no endpoint below 15 ps. These after-figures time the
+changed nets without wires, so they are not a result: the ECO's detailed
+route would reroute 4,199 nets (3,268 of them with wires destroyed), and
+that route, about 45 GB on pass-2's database, was not run here, since the
+sign-off runs of pass-6 were using the machine.
