@@ -19,18 +19,20 @@ datasheet, and this datasheet gives what the chip needs to place, power, clock
 and time the copies.
 
 The block is **not signed off**. The figures here that come from a layout
-are from run pass-4, which took the RTL of commit ``7ad6ca3`` through the
-flow of commit ``b7cf7d7`` to a routed GDS, unless a figure names run pass-2.
-The full sign-off run on pass-4 **FAILED**: setup at SS, hold at every
-corner, and slew and capacitance limits are missed (run record *Third full
-pass to GDS: run pass-4*, section 6). The figures of the layout are gathered,
-each with its run, in section 13, and the clock insertion delay, the port
-timing and the power will change with the next pass. Sections 2 to 12 give
-the rules that the specification, the constraints and the pin and grid
-scripts fix, and the few measured figures among them name their run.
+are from run pass-6, the release run, which took the RTL of commit
+``7ad6ca3`` through the flow of commit ``c905798`` (checkout of commit
+``58e45f3``) to a routed GDS, unless a figure names run pass-2. The full
+sign-off run on pass-6 ends **SIGNOFF OPEN**: setup at SS, hold at every
+corner and the slew limit are missed, and the clock-pin slew at TT is over its limit (run record *The release run
+pass-6, and hold repair after global route*, section 5). The figures of the
+layout are gathered, each with its run, in section 13, and the clock
+insertion delay, the port timing and the power will change with the next
+pass. Sections 2 to 12 give the rules that the specification, the
+constraints and the pin and grid scripts fix, and the few measured figures
+among them name their run.
 
 The hand-off views were written by ``make views`` from the final database of
-pass-4 and are listed below. They are in ``build/views/``, whose
+pass-6, the release run, and are listed below. They are in ``build/views/``, whose
 ``README.txt`` describes each file.
 
 =================================== ============================================================
@@ -164,9 +166,9 @@ partners, at SS and at FF.
 The Liberty models carry the minimum and maximum insertion delay
 (``min_clock_tree_path``, ``max_clock_tree_path``) but not the mean, so the
 mean must be given to the chip's clock tree tool as the pin's insertion delay.
-The mean, minimum and maximum of run pass-2 are in section 13. They are
-pass-2's figures, from a run that failed sign-off, and will change with the
-next pass: the port registers of pass-2 sit up to 118 ps from the mean against
+The mean, minimum and maximum of run pass-6 are in section 13. They are
+figures of a run that has not passed sign-off and will change with the next
+pass; the port registers of pass-6 sit within 42 ps of the mean at SS against
 the specification's 50 ps.
 
 6 Port timing
@@ -345,42 +347,48 @@ Detailed routing of the block is the flow's largest job. In run pass-2 it ran
 with 8 threads for 2 hours 33 minutes and peaked at 48.9 GB by the router's
 own count (47.7 GB resident, with up to 13 GB swapped out), so a host that
 rebuilds the block needs about 49 GB of memory, physical or with swap. The
-route of pass-2 ran on a 47 GB host with a 72 GB swap file.
+flow now routes with 14 threads: in run pass-6 the route took 2 hours 11
+minutes and peaked at 48.8 GB resident, with up to 21 GB swapped out, since
+the memory follows the routed area and not the thread count (pass-5, alone
+on the machine, took 1 hour 57 minutes). Pass-6 ran on a 47 GB host with 56
+GB of swap files. The whole flow from an empty build to the final GDS took 4
+hours 19 minutes in pass-6, and the own checks and sign-off run about 1 hour
+more.
 
 13 Figures that depend on the final run
 =======================================
 
 The figures below come from the layout and are to be replaced when a later run
-passes sign-off. Run pass-4 (RTL ``7ad6ca3``, flow ``b7cf7d7``) **failed
-sign-off**, so none of them is final. SS and FF are the flow corners WC (0.63
+passes sign-off. Run pass-6 (RTL ``7ad6ca3``, flow ``c905798``) **did not
+pass sign-off**, so none of them is final. SS and FF are the flow corners WC (0.63
 V) and BC (0.77 V), and the paths under ``check/`` are those of the views
 folder.
 
 ================================ ============================================== ====== ========================
 Figure                           Value                                          Run    Source
 ================================ ============================================== ====== ========================
-Sign-off verdict                 **FAIL**: setup, hold, slew and capacitance    pass-4 sign-off run, run record
-                                                                                       section 6
-Setup slack, ``func``, SS        **-182 ps** (1,288 endpoints)                  pass-4 sign-off ``slack``
-Hold slack, SS, TT, FF           **-46, -61, -67 ps** in both modes             pass-4 sign-off ``slack``
-Clock insertion at SS            min 410.2, registers' mean 488.2, max 624.4 ps pass-4 ``check/clock_ss.txt``
+Sign-off verdict                 **OPEN**: setup, hold, slew, clock-pin slew    pass-6 sign-off run, run record
+                                                                                       section 5
+Setup slack, ``func``, SS        **-15.5 ps** (12 endpoints)                    pass-6 sign-off ``slack``
+Hold slack, SS, TT, FF           **-19.6, -27.1, -36.9 ps** in both modes       pass-6 sign-off ``slack``
+Clock insertion at SS            min 407.3, registers' mean 463.4, max 553.7 ps pass-6 ``check/clock_ss.txt``
                                  (no derate)
-Clock insertion at FF            min 285.4, registers' mean 317.1, max 435.5 ps pass-4 ``check/clock_ff.txt``
+Clock insertion at FF            min 257.6, registers' mean 290.8, max 354.7 ps pass-6 ``check/clock_ff.txt``
                                  (no derate)
-Port registers from the mean     48.8, 22.7, 18.1 ps at SS, TT, FF (limit 50    pass-4 ``make final-checks``
+Port registers from the mean     42.1, 32.8, 28.2 ps at SS, TT, FF (limit 50    pass-6 ``make final-checks``
                                  ps; the project's clock report, final SPEF)
-Port registers in sign-off       within the 50 ps limit at every corner         pass-4 sign-off ``clocks``
-Clock-pin slew at TT             **126 ps** on 24 pins (limit 60 ps)            pass-4 sign-off ``clocks``
+Port registers in sign-off       within the 50 ps limit at every corner         pass-6 sign-off ``clocks``
+Clock-pin slew at TT             **135 ps** on 16 pins (limit 60 ps)            pass-6 sign-off ``clocks``
 ``clk`` pin capacitance          17.15 fF at SS, 17.64 fF at FF                 pass-2 Liberty models
-Scan chain lengths               1,553 flops (chain 0), 1,554 (chains 1 to 15)  pass-4 ``make scan-sim``
-Inverting chains                 chain 0 only                                   pass-4 ``make scan-sim``
-``scan_out`` unknown after reset 3 of 16 bits                                   pass-4 ``make xprop-sim``
-Power at SS, ``func``, 1.0 GHz   110.6 mW (``workload`` activity)               pass-4 sign-off ``power``
-Power of 32 copies at SS         3.54 W (32 x 110.6 mW)                         pass-4 arithmetic
-Static IR drop, ``VDD``          1.84% (11.6 mV), limit 3%                      pass-4 sign-off ``ir``
-Static IR drop, ``VSS``          1.67% (10.5 mV), limit 3%                      pass-4 sign-off ``ir``
-Wire above M7                    none (1,182,320 um of wire in all)             pass-4 sign-off ``routing``
-Detailed route, 8 threads        48.7 GB peak, 3 h 4 min                        pass-4 router log
+Scan chain lengths               1,553 flops (chain 0), 1,554 (chains 1 to 15)  pass-6 ``make scan-sim``
+Inverting chains                 chain 0 only                                   pass-6 ``make scan-sim``
+``scan_out`` unknown after reset 3 of 16 bits                                   pass-6 ``make xprop-sim``
+Power at SS, ``func``, 1.0 GHz   111.0 mW (``workload`` activity)               pass-6 sign-off ``power``
+Power of 32 copies at SS         3.55 W (32 x 111.0 mW)                         pass-6 arithmetic
+Static IR drop, ``VDD``          1.85% (11.6 mV), limit 3%                      pass-6 sign-off ``ir``
+Static IR drop, ``VSS``          1.68% (10.6 mV), limit 3%                      pass-6 sign-off ``ir``
+Wire above M7                    none (1,175,024 um of wire in all)             pass-6 sign-off ``routing``
+Detailed route, 14 threads       48.8 GB peak, 2 h 11 min                       pass-6 router log
 ================================ ============================================== ====== ========================
 
 The worst arcs of each bus in the Liberty models of run pass-2 are listed
@@ -420,25 +428,27 @@ Bus                Dir   SS clock-to-output     FF clock-to-output     Run
 ================== ===== ====================== ====================== =======
 
 Against the budgets of section 6, counted from the registers' mean, the models
-of run pass-2 meet every ``func`` budget. The smallest slacks are given below
-(``make views`` read-back, without derates or a driving cell).
+of run pass-6 meet every budget of both modes. The smallest slacks are given
+below (``make views`` read-back, ``check/liberty_ss.txt`` and
+``check/liberty_ff.txt``, without derates or a driving cell). The bus tables
+above are still pass-2's models; the worst arcs of pass-6 by edge and kind
+are in the same two files.
 
 =========== ========================= ============= ============= =======
 Mode        Check                     SS slack (ps) FF slack (ps) Run
 =========== ========================= ============= ============= =======
-``func``    west input hold           52.9          12.3          pass-2
-``func``    east input hold           96.2          55.8          pass-2
-``func``    west input setup          344.0         455.1         pass-2
-``func``    east input setup          309.0         377.9         pass-2
-``func``    west output setup         384.7         464.6         pass-2
-``func``    east output setup         254.0         359.3         pass-2
-``shift``   west input hold           18.2          **-50.2**     pass-2
+``func``    west input hold           101.6         48.4          pass-6
+``func``    east input hold           159.8         85.9          pass-6
+``func``    west input setup          265.4         428.5         pass-6
+``func``    east input setup          260.0         352.9         pass-6
+``func``    west output setup         345.6         455.5         pass-6
+``func``    east output setup         228.3         349.3         pass-6
+``shift``   west input hold           67.5          38.9          pass-6
 =========== ========================= ============= ============= =======
 
-In ``shift`` at FF the models miss the hold budget on ``scan_in[12]`` by 50.2
-ps, ``scan_in[13]`` by 47.0 ps and ``scan_en`` by 17.4 ps. Until a later run
-closes this, the chip must hold these inputs at least that much past the
-reference edge in shift.
+The models of run pass-2 missed the ``shift`` hold budget at FF on
+``scan_in[12]`` by 50.2 ps; those of pass-6 meet it, with 38.9 ps to spare
+on ``scan_en``.
 
 14 Not measured
 ===============

@@ -40,6 +40,7 @@ pass-5    7ad6ca3 6       GDS, own checks  -2.7     -3          -37   0        0
 grthold-1 7ad6ca3 6       global route     -2.7     -           -0.6  -        -    -         ``sixth_pass.rst``
 grthold-2 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
 grthold-3 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
+pass-6    7ad6ca3 6       GDS, sign-off    -15.5    -73         -37   0        0    21,418    ``sixth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -88,6 +89,11 @@ hold the worst at FF in ``func`` with global-route parasitics (a report
 session outside ``make``), its DRC the router's count, and its area that of
 the final database without taps and fill.
 
+Pass-6, the release run, is ``make signoff`` on a clean clone of commit
+``58e45f3`` (flow inputs of ``c905798``, as pass-5); it repeated pass-5's
+databases, and its figures are those of its full sign-off run, with
+extracted parasitics (hold at FF, DRC as the router's count).
+
 The trials grthold-1 to grthold-3 repaired hold on pass-6's global-routed
 database (the same as pass-5's) in ``func`` and then ``shift``, with
 ``scan_en`` held by case analysis; grthold-3 is the form of
@@ -98,4 +104,4 @@ area were not read.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on
-pass-4, and the sign-off check ``record`` compares later runs with it.
+pass-6, and the sign-off check ``record`` compares later runs with it.

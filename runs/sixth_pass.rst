@@ -147,3 +147,107 @@ changed nets without wires, so they are not a result: the ECO's detailed
 route would reroute 4,199 nets (3,268 of them with wires destroyed), and
 that route, about 45 GB on pass-2's database, was not run here, since the
 sign-off runs of pass-6 were using the machine.
+
+5 Own checks and sign-off run
+=============================
+
+The own checks ran one after another beside the sign-off run, as ``make
+signoff`` orders them, and repeated pass-5's figures: ``make scan-sim``
+SCAN PASS (16 chains of 1,553 to 1,554 flops), ``make xprop-sim`` XPROP
+PASS (3 of the 16 ``scan_out`` bits unknown after reset, reported only),
+``make final-checks`` FAIL on utilization alone (49.1% against 46 +- 2;
+SLVT 6.5% of 150,347 cells), with the clock report of section 4 of
+``fifth_pass.rst`` unchanged (port registers within 42.1, 32.8 and 28.2 ps
+of the mean at SS, TT and FF), and ``make views`` PASS (LEF; Liberty at SS and FF with no port budget missed by the models; the netlist with its SPEF and SDC in OpenSTA within 1.0 ps in both modes at SS and FF).
+
+``signoff run signoff/lazarette_spmm.toml -j 11 --record`` ran on the final
+database in the clone's own ``build/``, with the clone's ``signoff/pending``
+(that of commit ``58e45f3``, whose rows carry pass-4's figures), and took
+71 minutes. It ends **SIGNOFF OPEN**:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1822 s
+           fail slew/func/SS: 77 pins over; worst fill_data[96]$_DFF_P_/D 0.3732 ns (at most 0.32), _201031_/A 0.3671 ns (at most 0.32)
+           fail slew/func/TT: 13 pins over; worst u_distribution.stage_data[253]$_DFFE_PN_/D 0.3357 ns (at most 0.32)
+           fail slew/func/FF: 4 pins over; worst u_distribution.stage_data[253]$_DFFE_PN_/D 0.326 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 1846 s
+           fail setup/func/SS: -0.015453 ns (at least 0), _237327_/QN to lanes[3].u_lane.op_key[10]$_SDFFE_PP0P_/D; 12 of 50856 endpoints miss, by 0.07307 ns in all
+           fail hold/func/SS: -0.019589 ns (at least 0), u_cache.line_data[132]$_DFFE_PP_/QN to u_distribution.stage_data[132]$_DFFE_PN_/D; 26 of 50856 endpoints miss
+           fail hold/func/TT: -0.027057 ns (at least 0), u_distribution.g_lane[4].buffer_data[0][370]$_DFFE_PP_/QN to u_distribution.stage_data[441]$_DFFE_PN_/SI; 49 of 50856 endpoints miss
+           fail hold/func/FF: -0.036888 ns (at least 0), u_cache.line_fiber[0]$_DFFE_PP_/QN to u_distribution.stage_fiber[0]$_DFFE_PN_/D; 133 of 50856 endpoints miss
+   OPEN  clocks       8 of 10 items passed, 3294 s
+           fail slew/func/TT: 134.95 ps (at most 60), u_distribution.g_lane[0].buffer_last[1]$_DFFE_PP_/CLK; 16 of 24863 pins over
+   PASS  routing      6 of 6 items passed, 4280 s
+   SIGNOFF OPEN lazarette_spmm (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``shift`` items of ``electrical``, ``slack`` and ``clocks`` fail with
+the same figures and paths as those of ``func`` (left out above). Every other
+group passed: lock, size, placement, structure, design, bench, coverage,
+crossings, equiv, grid, gatesim, lvs, mutants, power (111.0 mW at SS with the
+``workload`` activity), macros, parasitics, corners, ir (1.85% on ``VDD``,
+1.68% on ``VSS``), drc (137 of 684 windows), rtl, exceptions, constrained,
+sdc, routing (1,175,024 um of wire, none above M7) and goals. The port
+registers pass ``clocks`` again. The verdict is OPEN because every failing
+item had a row in the clone's ``signoff/pending``; those rows carried
+pass-4's figures, and the rows of the commit that records this run carry
+pass-6's. The run wrote ``runs/signoff.csv`` with ``--record``.
+
+The setup miss is a path of fifteen cells, three of them placement buffers,
+whose launching register ``_237327_`` hangs below three balance pads on a
+late leaf: the clock reaches it at 552 ps and the capturing register at 442
+ps (with the late and early derates), so 110 ps of the tree's spread run
+against the path. The clock-pin slew miss is at the pin that was worst in
+pass-4 (126 ps there), with 16 pins over against 24; the gate split did not
+reach its net, and the nets of pass-6's pins were not read in this session.
+
+6 ``signoff run --release``
+===========================
+
+@RELTEXT@
+
+7 Before and after, by class
+============================
+
+========================== ======================== ========================
+Class                      pass-4                   pass-6
+========================== ======================== ========================
+Setup, ``func``, SS        -182 ps, 1,288 endpoints -15.5 ps, 12 endpoints
+Hold at SS, TT, FF         -46, -61, -67 ps         -19.6, -27.1, -36.9 ps
+Hold endpoints             55, 94, 363              26, 49, 133
+Slew over the limit, SS    1,092 ps, 757 pins       373 ps, 77 pins
+Capacitance over the limit 40.3 fF, 4 pins          none
+Port registers (clocks)    PASS                     PASS
+Clock-pin slew at TT       126 ps, 24 pins          135 ps, 16 pins
+Static IR drop, VDD        1.84%                    1.85%
+Power at SS                110.6 mW                 111.0 mW
+Cells; cell area (um2)     149,685; 21,302          150,347; 21,418
+========================== ======================== ========================
+
+The repair after global route (design and setup with that route's
+parasitics) is what moved setup and slew: setup from -182 to -15.5 ps and
+the slew misses from 757 to 77 pins, with no capacitance miss left. Hold
+improved with the gate split but is still repaired only in the tree stage in
+this flow. The cell count rose by 662 and the area by 116 um2, so the
+utilization stayed at 49.1%.
+
+8 Not done, and next
+====================
+
+- The ECO stage is not in the path to GDS. Its repair session (trial eco-6)
+  repaired every class of pass-6's misses at its estimate; its detailed
+  route needs about the memory of a full route and has not been run. The
+  next pass should run it from ``5_2_route.odb`` with the machine to itself,
+  and make it a stage of ``make signoff`` if the route comes back clean.
+- Hold after global route (commit ``fa5c487``) has been judged at global
+  route only; the next routed run shows its effect on sign-off's hold.
+- The slew misses of pass-6 are wires that the global route's estimate
+  puts under the limit and the extraction over it by up to 17%; the ECO's
+  design repair with extracted parasitics took them (48 found, 49 nets
+  buffered in eco-6).
+- The setup miss runs against 110 ps of the tree's spread: its launching
+  register hangs below three balance pads on a late leaf. The late tail of
+  the routed tree (section 4 of ``fifth_pass.rst``) is the common cause of
+  the setup and hold misses that remain.
+- Utilization stays at 49.1% against 46 +- 2; the tree stage's 7,189 HB
+  delay cells and the repairs' buffers are the growth since placement.
