@@ -204,7 +204,16 @@ reach its net, and the nets of pass-6's pins were not read in this session.
 6 ``signoff run --release``
 ===========================
 
-@RELTEXT@
+``signoff run signoff/lazarette_spmm.toml --release -j 4 --out
+build/signoff/release`` started at 15:06 on the same build, beside the
+sign-off run. By 16:36 it had reported ``slack``, ``clocks`` and
+``electrical`` FAIL with the same items as above (with the release bars, an
+item on the pending list fails), and every other group that it had reported
+passed, ``routing`` last after 4,879 s. It was then
+running work of its own (the kit's DRC deck and mutant runs of the bench
+again) and had not printed its verdict when the commit that records this
+run was made, so the verdict line is not recorded here. With three groups
+failed, the release run cannot pass.
 
 7 Before and after, by class
 ============================
