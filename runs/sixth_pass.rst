@@ -206,14 +206,22 @@ reach its net, and the nets of pass-6's pins were not read in this session.
 
 ``signoff run signoff/lazarette_spmm.toml --release -j 4 --out
 build/signoff/release`` started at 15:06 on the same build, beside the
-sign-off run. By 16:36 it had reported ``slack``, ``clocks`` and
-``electrical`` FAIL with the same items as above (with the release bars, an
-item on the pending list fails), and every other group that it had reported
-passed, ``routing`` last after 4,879 s. It was then
-running work of its own (the kit's DRC deck and mutant runs of the bench
-again) and had not printed its verdict when the commit that records this
-run was made, so the verdict line is not recorded here. With three groups
-failed, the release run cannot pass.
+sign-off run, and ended at 16:38 with exit 1:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 2290 s
+   FAIL  slack        29 of 36 items passed, 2307 s
+   FAIL  clocks       8 of 10 items passed, 3693 s
+   PASS  routing      6 of 6 items passed, 4879 s
+   PASS  drc          3 of 3 items passed, 5410 s
+   PASS  mutants      2 of 2 items passed, 5516 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL lazarette_spmm (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The three groups fail with the same items as in the sign-off run, since with
+the release bars an item on the pending list fails; every other group
+passes, and ``record`` compares the figures with ``runs/signoff.csv``.
 
 7 Before and after, by class
 ============================

@@ -15,7 +15,7 @@ flow inputs those of commit `c905798`) with an empty `build/`. It reached
 the final GDS in 4 h 19 min with no router violation, and its full sign-off
 run ends **SIGNOFF OPEN**: 25 groups pass, and `slack`, `clocks` and `electrical` stay open on setup, hold, clock-pin slew and slew. Each miss stands in
 `signoff/pending` with its figure and cause, and `signoff run --release`
-was started beside it on the same build; after 90 minutes it had failed `slack`, `clocks` and `electrical` (with the release bars an open item fails) and passed every other group that had ended, and it was still running its further work (the DRC deck and the mutant runs again) when this commit was made, so its verdict line is not recorded; with three groups failed it cannot end in a pass (`runs/sixth_pass.rst`).
+on the same build ends **SIGNOFF FAIL** (exit 1) after 92 minutes: 26 groups pass (with `record` against `runs/signoff.csv`), and `slack`, `clocks` and `electrical` fail, since with the release bars an open item fails (`runs/sixth_pass.rst`).
 
 Since that run, the flow repairs hold after global route in `func` and
 `shift` (commit `fa5c487`); on pass-6's global route this took the worst hold
@@ -83,7 +83,7 @@ views with their read-back (`make views`) and the integration datasheet
 `make signoff` as one target that runs the flow and then the project's own
 checks beside the whole sign-off run, run from a clean checkout as the
 release run pass-6; CI, whose rehearsal on a clean clone with an empty HOME
-took 18 minutes on commit `58e45f3` beside the release run. The block is one flat level with no hardened partition, so
+took 18 minutes on commit `58e45f3` and 22 minutes on commit `1697678`, each beside runs of pass-6. The block is one flat level with no hardened partition, so
 timing across a hierarchy does not apply (sign-off `levels`: not applicable).
 
 Open, in the order of the work (the items of `signoff/pending` and the
@@ -132,7 +132,7 @@ project's own misses), with pass-6's figures:
 Release 1.0 is commit `58e45f3`, built by run pass-6 (`make signoff` on a
 clean clone with an empty `build/`, `runs/sixth_pass.rst`). The block is
 **not signed off**: the sign-off run ends SIGNOFF OPEN, and
-`signoff run --release` was started beside it on the same build; after 90 minutes it had failed `slack`, `clocks` and `electrical` (with the release bars an open item fails) and passed every other group that had ended, and it was still running its further work (the DRC deck and the mutant runs again) when this commit was made, so its verdict line is not recorded; with three groups failed it cannot end in a pass. The misses that remain, each with its best
+`signoff run --release` on the same build ends **SIGNOFF FAIL** (exit 1) after 92 minutes: 26 groups pass (with `record` against `runs/signoff.csv`), and `slack`, `clocks` and `electrical` fail, since with the release bars an open item fails. The misses that remain, each with its best
 figure, are those of the open list above: setup -15.5 ps at SS, hold -19.6/-27.1/-36.9 ps at SS/TT/FF, slew 373 ps against 320 on 77 pins at SS, clock-pin slew 135 ps against 60 on 16 pins at TT, and the own check's utilization, 49.1% against 46 +- 2.
 
 ## Use
