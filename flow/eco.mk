@@ -2,16 +2,17 @@
 # eco.mk: timing ECO on the routed database, and memory checks
 # ==============================================================================
 
-# The ECO reads the detailed route's database before fill. Its own database
-# then takes the place of 5_route.odb for the final stage, and 5_2_route.odb
-# stays as the database before the ECO.
-ECO_INPUT   ?= $(FLOW_RESULTS)/5_2_route.odb
+# The ECO reads the detailed route's database before fill. Its own database,
+# routed and filled, becomes 5_route.odb for the final stage, and
+# 5_2_route.odb stays as the database before the ECO.
+ECO_INPUT   ?= $(DRT_ODB)
 ECO_SDC     ?= $(FLOW_RESULTS)/5_1_grt.sdc
 ECO_DIR     ?= $(FLOW_RESULTS)
 ECO_LOGS    ?= $(FLOW_LOGS)
 ECO_REPORTS ?= $(FLOW_REPORTS)
 ECO_ODB     := $(ECO_DIR)/5_4_eco.odb
-ECO_THREADS ?= $(FLOW_CORES)
+# The ECO's detailed route has the machine to itself, as the route has.
+ECO_THREADS ?= $(ROUTE_CORES)
 
 # Peak memory in GB of detailed routing, with the swap counted (run pass-2,
 # 47.7 GB at 8 threads). The ECO's detailed route keeps the old wires as fixed
@@ -27,15 +28,18 @@ ECO_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/eco.mk $(addprefix $(FLOW_DIR)/,eco.tcl ec
 
 $(FLOW_STAMPS)/eco.hash: FLOW_INPUTS   = $(ECO_INPUTS)
 $(FLOW_STAMPS)/eco.hash: FLOW_SECTIONS = Design Routing Global_route
+$(FLOW_STAMPS)/eco.hash: FLOW_EXTRA    = ECO_THREADS=$(ECO_THREADS)
 
-# One ECO session: script, log stem, database
-define eco_session
-	$(ORFS_MAKE_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=$(2) LOG_DIR=$(ECO_LOGS) \
-	  NUM_CORES=$(ECO_THREADS) ECO_DATABASE=$(3) ECO_SDC=$(ECO_SDC) ECO_INPUT=$(ECO_INPUT) \
-	  ECO_DIR=$(ECO_DIR) ECO_REPORTS=$(ECO_REPORTS) ECO_OUTPUT=$(ECO_ODB) \
-	  && grep -q '^eco: wrote ' $(ECO_LOGS)/$(2).log
+# One ECO session: script, log stem, database. A plain variable, so that
+# its lines join into one shell command, also inside a loop.
+eco_session = $(ORFS_MAKE_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=$(2) LOG_DIR=$(ECO_LOGS) \
+  NUM_CORES=$(ECO_THREADS) ECO_DATABASE=$(3) ECO_SDC=$(ECO_SDC) ECO_INPUT=$(ECO_INPUT) \
+  ECO_DIR=$(ECO_DIR) ECO_REPORTS=$(ECO_REPORTS) ECO_OUTPUT=$(ECO_ODB) \
+  && grep -q '^eco: wrote ' $(ECO_LOGS)/$(2).log
 
-endef
+# The route session runs again, up to ECO_ROUTE_TRIES in all, only while it
+# stops on a pin without an access point (DRT-1231, flow/eco_route.tcl).
+ECO_ROUTE_TRIES ?= 4
 
 # Repair, placement and global route in one session, detailed route and fill
 # in a second, so that a failed route can be run again from the first's
@@ -43,10 +47,15 @@ endef
 # one that stops early without an error still fails.
 define eco_stage
 	@mkdir -p $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
-	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb
+	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb $(ECO_DIR)/5_4_eco_access.txt
 	$(call eco_session,eco,5_4_eco_repair,$(ECO_INPUT))
 	$(CHECK_MEMORY) $(ECO_MEMORY_GB) "ECO detailed route"
-	$(call eco_session,eco_route,5_4_eco_route,$(ECO_DIR)/5_4_eco_grt.odb)
+	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+	  if ( $(call eco_session,eco_route,5_4_eco_route,$(ECO_DIR)/5_4_eco_grt.odb) ); then break; fi; \
+	  grep -q 'eco: pin without access' $(ECO_LOGS)/5_4_eco_route.log || exit 1; \
+	  [ $$try -lt $(ECO_ROUTE_TRIES) ] || exit 1; \
+	  cp $(ECO_LOGS)/5_4_eco_route.log $(ECO_LOGS)/5_4_eco_route_try$$try.log; \
+	done
 	@sed -n '/^ECO on /,/^antenna violations/p' $(ECO_LOGS)/5_4_eco_route.log
 endef
 
@@ -55,6 +64,11 @@ eco: $(ECO_ODB)
 
 $(ECO_ODB): $(ECO_INPUT) $(FLOW_STAMPS)/eco.hash
 	$(eco_stage)
+
+# The ECO's database in the path to GDS, with the route's SDC
+$(ROUTE_ODB): $(ECO_ODB)
+	cp $(ECO_ODB) $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS_MAKE_CORNERS) do-5_route do-5_route.sdc
 
 # The same stage without stamps, on a copy of a routed database:
 # make eco-dev ECO_INPUT=... ECO_SDC=... ECO_DIR=... ECO_LOGS=... ECO_REPORTS=...

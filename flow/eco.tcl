@@ -20,24 +20,35 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------------------
-# Cell states
+# Cell and net states
 # ------------------------------------------------------------------------------
 
-# A cell's state is its master, place, orientation and signal nets by pin. A
-# net whose pins changed or moved is one of the nets of a cell whose state
-# changed, was added or was removed.
+# A cell's state is its master, place and orientation; a net's state is the
+# list of its cell pins. A wire stays valid while its net keeps its pins and
+# none of their cells moves or takes another footprint. Trial eco-6 took every
+# cell with a reconnected pin for a changed one, freed it for legalization and
+# destroyed the wires of all its nets, clock nets included: 3,268 wires for
+# 931 new cells (runs/seventh_pass.rst, section 2).
 proc cell_states {block} {
   set states [dict create]
   foreach inst [$block getInsts] {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend pins [[$iterm getMTerm] getName] [$net getName]
-      }
-    }
     dict set states [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_states {block} {
+  set states [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set states [$net getName] [lsort $pins]
   }
   return $states
 }
@@ -58,19 +69,20 @@ proc pin_shapes {master_name} {
   return $shapes
 }
 
-proc same_but_master {old new} {
+proc same_footprint {old new} {
   if {[lrange $old 1 end] ne [lrange $new 1 end]} {
     return 0
   }
   return [expr {[pin_shapes [lindex $old 0]] eq [pin_shapes [lindex $new 0]]}]
 }
 
-proc changed_cells {before after} {
+# Cells that were added or removed, moved or took another footprint
+proc moved_cells {before after} {
   set names {}
   dict for {name state} $after {
     if {![dict exists $before $name]} {
       lappend names $name
-    } elseif {[dict get $before $name] ne $state && ![same_but_master [dict get $before $name] $state]} {
+    } elseif {[dict get $before $name] ne $state && ![same_footprint [dict get $before $name] $state]} {
       lappend names $name
     }
   }
@@ -84,7 +96,8 @@ proc changed_cells {before after} {
 
 set start [clock seconds]
 set states_before [cell_states $block]
-puts "eco: [dict size $states_before] cell states in [expr {[clock seconds] - $start}] s"
+set nets_before [net_states $block]
+puts "eco: [dict size $states_before] cell and [dict size $nets_before] net states in [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -122,21 +135,21 @@ unset_case_analysis [get_ports scan_en]
 # Placement of new and resized cells
 # ------------------------------------------------------------------------------
 
-# Cells that repair left alone are locked, so that only new and resized cells
-# move and no routed cell is disturbed.
+# Only new cells and cells that took another footprint may move; every other
+# cell is locked, reconnected ones too, so that no routed cell is disturbed.
 set states_repaired [cell_states $block]
-set repaired [dict create]
-foreach name [changed_cells $states_before $states_repaired] {
-  dict set repaired $name 1
+set free [dict create]
+foreach name [moved_cells $states_before $states_repaired] {
+  dict set free $name 1
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $repaired [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: [dict size $repaired] cells changed by repair, [llength $locked] locked"
+puts "eco: [dict size $free] cells new or with another footprint, [llength $locked] locked"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -152,20 +165,32 @@ check_placement -verbose
 # Wires of changed nets
 # ------------------------------------------------------------------------------
 
+# A net is rerouted when its pins changed, or when a cell on it moved or took
+# another footprint.
 set states_after [cell_states $block]
-set changed [changed_cells $states_before $states_after]
+set moved [moved_cells $states_before $states_after]
+set nets_after [net_states $block]
 set nets [dict create]
-foreach name $changed {
-  foreach states [list $states_before $states_after] {
-    if {[dict exists $states $name]} {
-      foreach {pin net_name} [lindex [dict get $states $name] 3] {
-        dict set nets $net_name 1
-      }
+dict for {net_name pins} $nets_after {
+  if {![dict exists $nets_before $net_name] || [dict get $nets_before $net_name] ne $pins} {
+    dict set nets $net_name 1
+  }
+}
+foreach name $moved {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] 1
     }
   }
 }
 
 set destroyed 0
+set clock_nets 0
 set net_list [open $eco_dir/5_4_eco_nets.txt w]
 foreach net_name [dict keys $nets] {
   set net [$block findNet $net_name]
@@ -173,6 +198,9 @@ foreach net_name [dict keys $nets] {
     continue
   }
   puts $net_list $net_name
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -180,7 +208,8 @@ foreach net_name [dict keys $nets] {
   }
 }
 close $net_list
-puts "eco: [llength $changed] cells changed, [dict size $nets] nets touched, $destroyed wires destroyed"
+puts "eco: [llength $moved] cells new, moved or with another footprint, [dict size $nets] nets touched\
+  ($clock_nets clock nets), $destroyed wires destroyed"
 
 global_route -end_incremental \
   -congestion_report_file $::env(ECO_REPORTS)/5_4_eco_congestion.rpt
@@ -193,7 +222,7 @@ global_connect
 
 eco_write_figures [dict create \
   "cells added"    [expr {[eco_logic_cells] - [dict get $before "logic cells"]}] \
-  "cells changed"  [llength $changed] \
+  "cells moved"    [llength $moved] \
   "nets rerouted"  [dict size $nets]] $eco_dir/5_4_eco_changes.txt
 write_db $eco_dir/5_4_eco_grt.odb
 puts "eco: wrote $eco_dir/5_4_eco_grt.odb"

@@ -21,8 +21,39 @@ set route_args [list -output_drc $drc_report -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the ECO did not touch. The pin is then written to a file, the
+# stage runs this session again (flow/eco.mk), and each such pin's net loses
+# its wire too and is routed anew.
+set access_file $eco_dir/5_4_eco_access.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach pin_name $access_pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: wire of [$net getName] destroyed for the pin $pin_name"
+    }
+  }
+}
+
 set start [clock seconds]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {[regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin_name]} {
+    set channel [open $access_file a]
+    puts $channel $pin_name
+    close $channel
+    puts "eco: pin without access $pin_name"
+  }
+  error $message
+}
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 
 # A clean route leaves an empty report, so a missing one is a failure.

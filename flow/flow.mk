@@ -31,6 +31,7 @@ GLOBAL_ODB   := $(FLOW_RESULTS)/3_3_place_gp.odb
 DETAILED_ODB := $(FLOW_RESULTS)/3_place.odb
 CTS_ODB      := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB      := $(FLOW_RESULTS)/5_1_grt.odb
+DRT_ODB      := $(FLOW_RESULTS)/5_2_route.odb
 ROUTE_ODB    := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB    := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS    := $(FLOW_RESULTS)/6_final.gds
@@ -193,9 +194,10 @@ layout-image-final: $(FINAL_GDS)
 # Clock tree, routing and finish
 # ==============================================================================
 
-.PHONY: cts global_route route final
+.PHONY: cts global_route detailed_route route final
 cts: $(CTS_ODB)
 global_route: $(GRT_ODB)
+detailed_route: $(DRT_ODB)
 route: $(ROUTE_ODB)
 final: $(FINAL_GDS)
 
@@ -206,10 +208,11 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
 	$(ORFS_MAKE_CORNERS) do-5_1_grt
 
 # Detailed route needs about 49 GB, so memory and swap are checked first
-# (flow/eco.mk).
-$(ROUTE_ODB): $(GRT_ODB)
+# (flow/eco.mk). The timing ECO and fill follow it, and 5_route.odb is the
+# ECO's database (flow/eco.mk).
+$(DRT_ODB): $(GRT_ODB)
 	$(CHECK_MEMORY) $(ROUTE_MEMORY_GB) "detailed route"
-	$(ORFS_MAKE_CORNERS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_MAKE_CORNERS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 
 $(FINAL_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/finish.hash
 	$(ORFS_MAKE_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
