@@ -237,3 +237,51 @@ proc clock_balance::run {} {
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Late gates climb the ungated tree
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs each gate on a leaf level of the ungated tree and
+# builds a tree of its own below it, so a gate's registers arrive after the
+# ungated ones by the gate and its own levels. Copies of five gates in the
+# middle of the die, with 921 registers, came out 60 ps after the register
+# mean at SS on the routed tree (run pass-6, runs/seventh_pass.rst section 5),
+# and since pads only delay, the whole tree was padded toward them. A gate
+# whose registers' mean lies more than half a pad's delay after the register
+# mean takes its clock from the parent net of its input, one ungated level a
+# round, as the SRAM clocks climb (sram_clock.tcl); pads then bring a gate
+# that climbed past the mean back to it. Needs sram_clock.tcl.
+proc clock_balance::climb {} {
+  variable step
+  variable rounds
+  set tree [sram_clock::tree]
+  set climbed [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [clock_balance::register_mean]
+    set moved 0
+    foreach branch [clock_balance::branches gate] {
+      lassign $branch input registers
+      set net [$input getNet]
+      if {[llength $registers] == 0 || ![dict exists $tree $net]} {
+        continue
+      }
+      set parent [lindex [dict get $tree $net] 0]
+      if {$parent eq "" || [clock_balance::mean_arrival $registers] - $mean <= 0.5 * $step} {
+        continue
+      }
+      $input connect $parent
+      dict incr climbed [[$input getInst] getName]
+      incr moved
+    }
+    puts [format "clock_balance: climb round %d, register mean %.1f ps, %d gate inputs moved up" \
+      $round $mean $moved]
+    if {$moved == 0} {
+      break
+    }
+  }
+  dict for {gate levels} $climbed {
+    puts "clock_balance: $gate climbed $levels levels"
+  }
+}

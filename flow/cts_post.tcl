@@ -3,13 +3,23 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Gated and free branches balanced
+# Leaf buffers at their registers
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_leaf.tcl]
+clock_leaf::run
+
+# ------------------------------------------------------------------------------
+# Late gates moved up the tree, gated and free branches balanced
 # ------------------------------------------------------------------------------
 
 # The arrivals need the propagated clock of the built tree.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] sram_clock.tcl]
+clock_balance::map_pins
+clock_balance::climb
 clock_balance::run
 
 # ------------------------------------------------------------------------------
@@ -20,7 +30,6 @@ clock_balance::run
 # tree at the level whose arrival comes nearest the registers' mean
 # (sram_clock.tcl), so that no SRAM lands behind a clock gate and the banks'
 # clock is not late against the flops that write them.
-source [file join [file dirname [info script]] sram_clock.tcl]
 sram_clock::hang $::sram_clock_pins [lindex $::env(CTS_BUF_LIST) 0]
 
 # ------------------------------------------------------------------------------

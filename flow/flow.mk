@@ -71,7 +71,7 @@ SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_SDC) $(FLOW_DIR)/rtl_files.py $(FLOW_DIR)
                     $(FLOW_DIR)/report_cells.tcl
 FLOORPLAN_INPUTS := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,floorplan.py pins.tcl scan_insert.tcl pdn.tcl)
 PLACE_INPUTS     := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,scan_stitch.tcl global_connect.tcl)
-CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl gate_clone.tcl cts_post.tcl clock_balance.tcl sram_clock.tcl \
+CTS_INPUTS       := $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,cts_pre.tcl gate_clone.tcl cts_post.tcl clock_leaf.tcl clock_balance.tcl sram_clock.tcl \
                     scan_reorder.tcl global_connect.tcl)
 ROUTE_INPUTS     := $(FLOW_SDC) $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl
 FINISH_INPUTS    := $(FLOW_SDC) $(FLOW_DIR)/layer_rc.tcl
