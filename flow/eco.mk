@@ -2,9 +2,8 @@
 # eco.mk: timing ECO on the routed database, and memory checks
 # ==============================================================================
 
-# The ECO reads the detailed route's database before fill. Its own database,
-# routed and filled, becomes 5_route.odb for the final stage, and
-# 5_2_route.odb stays as the database before the ECO.
+# The ECO reads the detailed route's database before fill. Its own database
+# is routed and filled, and 5_2_route.odb stays as the database before it.
 ECO_INPUT   ?= $(DRT_ODB)
 ECO_SDC     ?= $(FLOW_RESULTS)/5_1_grt.sdc
 ECO_DIR     ?= $(FLOW_RESULTS)
@@ -65,10 +64,20 @@ eco: $(ECO_ODB)
 $(ECO_ODB): $(ECO_INPUT) $(FLOW_STAMPS)/eco.hash
 	$(eco_stage)
 
-# The ECO's database in the path to GDS, with the route's SDC
+# The ECO is in the path to GDS only with ECO_IN_PATH = 1: its detailed
+# route has not yet run to its end (runs/seventh_pass.rst, section 3), so by
+# default 5_route.odb is the detailed route's database with fill. With 1, it
+# is the ECO's, routed and filled, with the route's SDC.
+ECO_IN_PATH ?= 0
+
+ifeq ($(ECO_IN_PATH),1)
 $(ROUTE_ODB): $(ECO_ODB)
 	cp $(ECO_ODB) $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(ORFS_MAKE_CORNERS) do-5_route do-5_route.sdc
+else
+$(ROUTE_ODB): $(DRT_ODB)
+	$(ORFS_MAKE_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 # The same stage without stamps, on a copy of a routed database:
 # make eco-dev ECO_INPUT=... ECO_SDC=... ECO_DIR=... ECO_LOGS=... ECO_REPORTS=...

@@ -14,7 +14,8 @@ set eco_dir $::env(ECO_DIR)
 # The first passes route only nets without wires, from their new guides. The
 # rest keep their wires, though later passes may move a neighbour's to clear a
 # violation. Every routing window is still built with the old wires as fixed
-# shapes, so the router needs about the memory of a full route.
+# shapes, so the router needs much of the memory of a full route (trial
+# eco-8: 25 GB at 8 threads in its first pass).
 set drc_report $::env(ECO_REPORTS)/5_4_eco_drc.rpt
 file delete $drc_report
 set route_args [list -output_drc $drc_report -verbose 1]
@@ -43,6 +44,28 @@ if {[file exists $access_file]} {
     }
   }
 }
+
+# Global route's incremental end, in a session that read the database from
+# a file, rerouted every net, and the router then routed them all again over
+# their own wires: in pass-7's ECO, 3.4 million violations at 70% of its first
+# pass after 25 minutes at 14 threads (runs/seventh_pass.rst, section 3).
+# Nets that kept their wires lose their guides here, so that only the nets
+# whose wires the repair session destroyed are routed (trial eco-8: 1,546
+# nets, and 19,226 wires in track assignment against 1,180,409).
+set kept 0
+set to_route 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] == 0} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  } else {
+    incr to_route
+  }
+}
+puts "eco: guides cleared on $kept nets that kept their wires, $to_route nets to route"
 
 set start [clock seconds]
 if {[catch {detailed_route {*}$route_args} message]} {

@@ -208,8 +208,8 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
 	$(ORFS_MAKE_CORNERS) do-5_1_grt
 
 # Detailed route needs about 49 GB, so memory and swap are checked first
-# (flow/eco.mk). The timing ECO and fill follow it, and 5_route.odb is the
-# ECO's database (flow/eco.mk).
+# (flow/eco.mk). Fill, or the timing ECO and its fill, follow it
+# (flow/eco.mk).
 $(DRT_ODB): $(GRT_ODB)
 	$(CHECK_MEMORY) $(ROUTE_MEMORY_GB) "detailed route"
 	$(ORFS_MAKE_CORNERS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
