@@ -31,6 +31,16 @@ pass. Sections 2 to 12 give the rules that the specification, the
 constraints and the pin and grid scripts fix, and the few measured figures
 among them name their run.
 
+This datasheet stays on release 1.0 (run pass-6) until release 1.1. The
+later run pass-7 (run record *Run pass-7: the routed ECO and hold after
+global route; the tree's leaves*, section 6) kept pass-6's tree, so its
+clock insertion delay and port registers match pass-6's within a few ps
+(own report at SS: port registers within 41.8 ps of the mean, against
+42.1); it meets sign-off's hold at SS, TT and FF in both modes (worst
++2.9 ps at FF) and still misses setup at SS by 9.1 ps, the slew limit on 64
+pins and the clock-pin slew at TT. Its views were built and read back
+(``make views`` PASS) but are not the hand-off views listed here.
+
 The hand-off views were written by ``make views`` from the final database of
 pass-6, the release run, and are listed below. They are in ``build/views/``, whose
 ``README.txt`` describes each file.

@@ -65,8 +65,10 @@ $(ECO_ODB): $(ECO_INPUT) $(FLOW_STAMPS)/eco.hash
 	$(eco_stage)
 
 # The ECO is in the path to GDS only with ECO_IN_PATH = 1: its detailed
-# route has not yet run to its end (runs/seventh_pass.rst, section 3), so by
-# default 5_route.odb is the detailed route's database with fill. With 1, it
+# route has not yet run to its end, and its first pass reported over 2
+# million violations in pass-7 and trial eco-9 (runs/seventh_pass.rst,
+# section 3), so by default 5_route.odb is the detailed route's database with
+# fill. With 1, it
 # is the ECO's, routed and filled, with the route's SDC.
 ECO_IN_PATH ?= 0
 

@@ -46,12 +46,14 @@ if {[file exists $access_file]} {
 }
 
 # Global route's incremental end, in a session that read the database from
-# a file, rerouted every net, and the router then routed them all again over
-# their own wires: in pass-7's ECO, 3.4 million violations at 70% of its first
-# pass after 25 minutes at 14 threads (runs/seventh_pass.rst, section 3).
-# Nets that kept their wires lose their guides here, so that only the nets
-# whose wires the repair session destroyed are routed (trial eco-8: 1,546
-# nets, and 19,226 wires in track assignment against 1,180,409).
+# a file, gave every net new guides, and the router routed them all again
+# (pass-7's ECO, runs/seventh_pass.rst section 3). Nets that kept their wires
+# lose their guides here, so that only the nets whose wires the repair
+# session destroyed are routed (trials eco-8 and eco-9: 1,546 nets, and
+# 19,226 wires in track assignment against 1,180,409). The first pass still
+# reported over 2 million violations at 30% of the die with or without this
+# (eco-9), for a cause not yet found, so the ECO stays out of the path to GDS
+# (flow/eco.mk).
 set kept 0
 set to_route 0
 foreach net [$block getNets] {

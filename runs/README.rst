@@ -41,6 +41,12 @@ grthold-1 7ad6ca3 6       global route     -2.7     -           -0.6  -        -
 grthold-2 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
 grthold-3 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
 pass-6    7ad6ca3 6       GDS, sign-off    -15.5    -73         -37   0        0    21,418    ``sixth_pass.rst``
+eco-7     7ad6ca3 6       ECO repair       -        -           -     -        -    -         ``seventh_pass.rst``
+cts-9     7ad6ca3 6       clock tree       +5.7     0           15.0  -        -    -         ``seventh_pass.rst``
+cts-10    7ad6ca3 6       clock tree       +8.7     0           15.0  -        -    -         ``seventh_pass.rst``
+pass-7    7ad6ca3 6       GDS, sign-off    -9.1     -66         +2.9  0        0    -         ``seventh_pass.rst``
+eco-8     7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``seventh_pass.rst``
+eco-9     7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``seventh_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -102,6 +108,25 @@ worst at SS in ``func`` and their hold the worst at FF in ``func``, with the
 global route's parasitics after the incremental route; TNS, overflow and
 area were not read.
 
+Trial eco-7 ran the ECO stage's repair session with its new choice of cells
+and nets on pass-6's routed database (commit ``11a7d6a``); it has no timing
+figures of its own, since its repair is eco-6's. The trials cts-9 and cts-10
+are the tree stage of commit ``272e598`` on pass-6's placement, cts-9 with
+the leaf placement alone; their WNS and hold are the tree stage's own after
+repair (flow mode, placement estimate, hold against the 15 ps margin), and
+their area was not read.
+
+Pass-7 started from pass-6's tree and ran the flow of commit ``5a9f723``
+from global route on (hold repair after global route). Its ECO, run with the
+flow of commit ``11a7d6a``, failed in its detailed route and was stopped;
+the run was finished without it. Its figures are those of its full sign-off
+run (hold at FF; DRC as the router's count); its area was not read, and its
+utilization is 49.2% (own check). Trial eco-8 routed the ECO's database with
+the guides of kept nets cleared, and was stopped in its first pass; eco-9
+ran the committed route session of commit ``5b27201`` the same way with the
+machine to itself and was stopped in its first pass at 2.1 million
+violations.
+
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on
-pass-6, and the sign-off check ``record`` compares later runs with it.
+pass-7, and the sign-off check ``record`` compares later runs with it.
