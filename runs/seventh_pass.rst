@@ -114,9 +114,9 @@ endpoints below the 15 ps margin and inserted 174 hold buffers, as trial
 grthold-3 had found on the same database; ``shift`` found none. Design
 repair (10 min 31 s: 624 buffers on 397 nets) and setup repair (22 min 33 s,
 to -2.7 ps in the flow mode) were pass-6's. Global route ended with no
-overflow (1,476,897 um estimated). The detailed route needed five
-iterations to reach 0 violations (35,747, 6,197, 4,195, 204, 11, then 1, 1
-and 0), against eight in pass-6.
+overflow (1,476,897 um estimated). The detailed route needed eight
+passes to reach 0 violations (35,747, 6,197, 4,195, 204, 11, 1, 1 and 0),
+as pass-6 did, in 26 minutes less.
 
 Hold after global route, routed
 -------------------------------
