@@ -60,8 +60,8 @@ pins, power grid and scan; the flow to a routed GDS with no router
 violation; the balanced clock tree with the gate split and clock layers;
 repair after global route, whose hold repair meets sign-off's hold at every
 corner (pass-7); the hand-off views with their read-back; `make signoff` as
-one target; CI (rehearsal on a clean clone with an empty HOME: 18 min on
-commit `5b27201`). The full list, with the run of each item, is in
+one target; CI (rehearsal on a clean clone with an empty HOME: 15 min on
+commit `4605505`). The full list, with the run of each item, is in
 `runs/status.rst`.
 
 ## Open
