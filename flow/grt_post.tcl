@@ -13,10 +13,10 @@
 # the tree stage's 20 ps margin, on a fifth of the failing endpoints; on the
 # same database the pass took 11 minutes at 4 threads, and after the
 # incremental route the worst slack was -14 ps and the total -0.7 ns (trial
-# grtrep-4); the worst hold slack went from -70 to -94 ps there. Design repair runs
-# without the tree stage's 20% slew and capacitance margin: with a 10%
-# margin it buffered 483 nets instead of 379, and setup repair then stopped
-# at -51 ps on a lane's operand register (grtrep-3).
+# grtrep-4); the worst hold slack went from -70 to -94 ps there. On pass-4's
+# tree, design repair with a 10% margin buffered 483 nets instead of 379, and
+# setup repair then stopped at -51 ps on a lane's operand register
+# (grtrep-3); pass-7's sign-off showed the slew margin to be needed (below).
 #
 # Hold is repaired last, in the sign-off modes and not in the flow's: with
 # scan_en free, hold repair spent itself on paths from the scan_en port to
@@ -42,22 +42,62 @@ proc grt_post_reroute {report} {
   estimate_parasitics -global_routing
 }
 
-set ::env(SLEW_MARGIN) 0
+# Pass-7's sign-off extraction put 64 pins up to 17% over the slew limit that
+# this repair had met at the global route's estimate (runs/seventh_pass.rst),
+# so design repair keeps the tree stage's 20% slew margin. No capacitance
+# limit was missed, and the capacitance margin stays at 0.
+set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  0
 repair_design_helper
 grt_post_reroute congestion_post_grt_design.rpt
 
-set ::env(TNS_END_PERCENT) 20
-repair_timing_helper -setup
-grt_post_reroute congestion_post_grt_timing.rpt
-
-set ::env(SETUP_SLACK_MARGIN) 0
-foreach scan_en_value {0 1} {
-  set_case_analysis $scan_en_value [get_ports scan_en]
-  repair_timing_helper -hold
+# Setup is repaired in func, with scan_en held at 0 as sign-off times it. In
+# the flow's mode pass-7's repair ended on scan_en paths into clock-gate SE
+# pins, which func does not time and shift times at ten times the period.
+proc grt_post_setup {} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing_helper -setup
+  unset_case_analysis [get_ports scan_en]
 }
-unset_case_analysis [get_ports scan_en]
+
+# Hold in func and then shift, with no setup margin binding it
+proc grt_post_hold {} {
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) 0
+  foreach scan_en_value {0 1} {
+    set_case_analysis $scan_en_value [get_ports scan_en]
+    repair_timing_helper -hold
+  }
+  unset_case_analysis [get_ports scan_en]
+  set ::env(SETUP_SLACK_MARGIN) $setup_margin
+}
+
+proc grt_post_report {label} {
+  set_case_analysis 0 [get_ports scan_en]
+  puts "grt_post: func setup after $label"
+  report_worst_slack -max
+  report_tns
+  unset_case_analysis [get_ports scan_en]
+}
+
+set ::env(TNS_END_PERCENT) 20
+grt_post_setup
+grt_post_reroute congestion_post_grt_timing.rpt
+grt_post_report "setup repair"
+
+grt_post_hold
 grt_post_reroute congestion_post_grt_hold.rpt
+grt_post_report "hold repair"
+
+# In pass-7 the incremental route after the repairs took 10 ps from the worst
+# setup slack (+7.3 ps at the repair's end, -2.7 ps after the route, -9.1 ps
+# at sign-off). A second setup pass works on the rerouted wires, and hold is
+# repaired once more after it, since its threshold-voltage swaps speed up
+# short paths too.
+grt_post_setup
+grt_post_hold
+grt_post_reroute congestion_post_grt_final.rpt
+grt_post_report "second setup and hold repair"
 
 global_connect
 check_placement -verbose
