@@ -41,6 +41,15 @@ clock insertion delay and port registers match pass-6's within a few ps
 pins and the clock-pin slew at TT. Its views were built and read back
 (``make views`` PASS) but are not the hand-off views listed here.
 
+Run pass-8 (run record *Run pass-8: the leaf fix routed, and repair after
+global route reworked*, section 7) has a new tree: the registers' mean
+clock arrival at SS is 484.9 ps in sign-off's reading and 517.5 ps in the
+own clock report (pass-7, on pass-6's tree: 515.4 ps), and its port
+registers lie within 39.2 ps of the mean at SS (own report: 43.5 ps). It meets the clock-pin slew at TT (53.3 ps) and
+hold at every corner, and misses setup at SS by 4.4 ps and the slew limit
+on 11 pins; power is 111.1 mW at SS. Its views were built and read back
+(``make views`` PASS) but are not the hand-off views listed here either.
+
 The hand-off views were written by ``make views`` from the final database of
 pass-6, the release run, and are listed below. They are in ``build/views/``, whose
 ``README.txt`` describes each file.

@@ -47,6 +47,8 @@ cts-10    7ad6ca3 6       clock tree       +8.7     0           15.0  -        -
 pass-7    7ad6ca3 6       GDS, sign-off    -9.1     -66         +2.9  0        0    -         ``seventh_pass.rst``
 eco-8     7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``seventh_pass.rst``
 eco-9     7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``seventh_pass.rst``
+cts-11    7ad6ca3 6       clock tree trial +10.6    0           15.0  -        -    21,442    ``eighth_pass.rst``
+pass-8    7ad6ca3 6       GDS, sign-off    -4.4     -7          +2.3  0        0    21,759    ``eighth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -127,6 +129,16 @@ ran the committed route session of commit ``5b27201`` the same way with the
 machine to itself and was stopped in its first pass at 2.1 million
 violations.
 
+Trial cts-11 is the tree stage of commit ``bc79fae`` with a split of
+clock-net loads reached over a detour (a change kept outside the
+repository, not committed) on pass-6's placement; its WNS and hold are the
+tree stage's own after repair and its area the database's cell area.
+Pass-8 took cts-10's tree and ran the flow of commit ``bc79fae`` from global
+route on (repair after global route with a slew margin, setup in ``func``
+and a second setup and hold pass); its figures are those of its full
+sign-off run (hold at FF; DRC as the router's count; area the sign-off's
+cell area), and its utilization is 49.7% (own check).
+
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on
-pass-7, and the sign-off check ``record`` compares later runs with it.
+pass-8, and the sign-off check ``record`` compares later runs with it.

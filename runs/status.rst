@@ -29,12 +29,18 @@ gave each figure. Run records are the other files of this folder, and
   (pass-3); scan chains restitched leaf by leaf after the tree, which cut the
   tree stage's hold cells from 18,304 to 7,118 (pass-4); clock nets on M5 to
   M7 and the clock gate split, which bring the port registers within 50 ps of
-  the registers' mean on the routed, extracted database (pass-4 to pass-6).
+  the registers' mean on the routed, extracted database (pass-4 to pass-8);
+  leaf buffers moved to their registers and spread leaves split (commit
+  ``272e598``), which meet sign-off's clock-pin slew at TT: 53.3 ps against
+  60, from 138.5 (pass-8).
 * Repair after global route with its parasitics: design and setup
   (pass-5), which took sign-off's setup miss from -182 to -15.5 ps and its
-  slew misses from 757 to 77 pins (pass-4 to pass-6), and hold in ``func``
+  slew misses from 757 to 77 pins (pass-4 to pass-6); hold in ``func``
   and ``shift``, which meets sign-off's hold at SS, TT and FF in both modes
-  (pass-7: worst +2.9 ps at FF; pass-6: -36.9 ps).
+  (pass-7: worst +2.9 ps at FF; pass-6: -36.9 ps; pass-8: +2.3 ps); and a
+  20% slew margin, setup in ``func`` and a second setup and hold pass
+  (commit ``bc79fae``), which took setup to -4.4 ps on 2 endpoints and the
+  slew misses to 11 pins (pass-8; pass-7: -9.1 ps on 16, 64 pins).
 * The ECO stage: repair with extracted parasitics on the
   routed database and the choice of the cells and nets that change (eco-7);
   its detailed route is open (below).
@@ -50,43 +56,40 @@ gave each figure. Run records are the other files of this folder, and
 2 Open
 ======
 
-The open items, in the order of the work, with the figures of run pass-7
-(``seventh_pass.rst``) unless another run is named:
+The open items, in the order of the work, with the figures of run pass-8
+(``eighth_pass.rst``) unless another run is named:
 
-* Setup at SS in ``func``: -9.1 ps on 16 endpoints, 66 ps in all (pass-6:
-  -15.5 on 12), worst ``cfg_dataflow_copy[9]`` into ``lanes[2].u_lane.op_a[5]``.
-  Repair after global route leaves -2.7 ps at its estimate, and no repair
-  follows detailed route in the path to GDS.
-* Slew: 374 ps against 320 on 64 pins at SS, 3 at TT, 2 at FF (pass-6: 77,
-  13, 4). Design repair after global route meets every limit at its
-  estimate; the extracted wires put these pins up to 17% over.
-* The ECO, which repairs both on the routed database: its repair session ran
-  on pass-7 (23 buffers, 350 resized cells, 312 hold cells; setup to +20.1
-  ps at its estimate), but its detailed route rerouted every net and was
-  stopped after 35 minutes with 3.4 million violations at 70% of the first
-  pass. The route session now clears the guides of the nets that kept their
-  wires (commit ``5b27201``), which left 1,546 nets to route (trials eco-8
-  and eco-9), but the first pass still reported 2.1 million violations at
-  30% (eco-9), for a cause not yet found. The ECO is out of the path to GDS
-  until its route ends clean (``ECO_IN_PATH = 1`` puts it in).
-* Clock-pin slew at TT: 138.5 ps on 16 register clock pins against 60, all on
-  four leaf nets below gate copies whose BUFx12 stands up to 64 um from its
-  registers (read on pass-6, section 4 of ``seventh_pass.rst``). The tree
-  stage now moves such leaf buffers to their registers and splits spread
-  leaves (commit ``272e598``): in trial cts-10 no leaf register lies over 30
-  um from its buffer, against 27 before; not yet routed.
-* The routed tree's late tail and utilization: registers up to 96 ps after
-  the mean at SS on the routed, extracted database, below eight gate copies
-  in the middle of the die; utilization 49.2% against the own check's
-  46 +- 2. The gate climb of commit ``272e598`` took the latest register at
-  the tree stage's estimate from 53.1 to 47.4 ps after the mean and the pads
-  from 2,359 to 2,209, but the tree stage's hold cells stayed at about 7,100
-  (cts-10); the climb on the global route's parasitics, where the tail
-  shows, is not written.
-* Detailed routing needs about 49 GB (48.9 GB in pass-7 at 14 threads, 1 h
-  45 min); this machine has 47 GB, and routes run with swap files added by
+* Setup at SS in ``func``: -4.4 ps on 2 endpoints, 7.4 ps in all (pass-7:
+  -9.1 ps on 16), ``u_stationary.u_chunker.flit_element[282]`` and ``[283]``
+  from the port register ``bypass_data[276]``, with 97 ps of clock skew
+  against the path (capture below two gates in series). The repair after
+  global route left -0.85 ps at its estimate, and no repair follows detailed
+  route in the path to GDS.
+* Slew: 387 ps against 320 on 11 pins at SS, 4 at TT, 3 at FF (pass-7: 64,
+  3, 2). Three are inputs of leaf buffers on the free trunk's net of
+  ``clkbuf_2_1_0_clk`` (five BUFx12 over 162 um), which the flow's design
+  repair does not touch; four are pins of hold cells placed after the design
+  repair at global route.
+* The routed tree's late tail and utilization: the latest register comes
+  152.7 ps after the mean at SS (pass-7: 95.9), below gates that the gate
+  climb of commit ``272e598`` hung on higher, longer nets of the free trunk;
+  the hold repair after global route then needed 3,150 cells (pass-7: about
+  600), and utilization is 49.7% against the own check's 46 +- 2 (pass-7:
+  49.2%). Trial cts-11 showed that the tree stage's placement estimate hides
+  the delay of long clock nets (section 5 of ``eighth_pass.rst``): the next
+  step is to take the climb out, or run it on the global route's parasitics,
+  and to give the trunk's long nets repeaters.
+* The ECO, which repairs setup and slew on the routed database: its repair
+  session ran on pass-7, but its detailed route reported over 2 million
+  violations in its first pass (pass-7's ECO, trials eco-8 and eco-9). A
+  clean routed database read from its file routes again with 328 violations
+  at the same point, so the violations come from what the ECO changes; the
+  cause has not been found (section 3 of ``eighth_pass.rst``). The ECO is
+  out of the path to GDS (``ECO_IN_PATH = 1`` puts it in).
+* Detailed routing needs about 49 GB (48.2 GB in pass-8 at 14 threads, 1 h
+  24 min); this machine has 47 GB, and routes run with swap files added by
   hand. ``make route`` stops at once when memory and swap fall short.
-* ``make signoff`` from a clean checkout with the tree changes has not been
+* ``make signoff`` from a clean checkout with these changes has not been
   run, and release 1.1 has not been made.
 * Known weaknesses listed in ``function.rst``: two mutant survivors with
   written equivalence arguments (a chunker count bit and a walker clear that
@@ -96,6 +99,13 @@ The open items, in the order of the work, with the figures of run pass-7
 
 3 Figures of earlier runs
 =========================
+
+Pass-7, pass-6's tree through hold repair after global route
+(``seventh_pass.rst``): sign-off FAIL with 25 groups passing; setup -9.1 ps
+at SS on 16 endpoints; hold +26.2, +13.7 and +2.9 ps at SS, TT and FF; slew
+374 ps against 320 on 64 pins at SS; clock-pin slew 138.5 ps against 60 on
+16 pins at TT; utilization 49.2%; 1,175,050 um of wire; detailed route 1 h
+45 min at 14 threads, 48.9 GB peak.
 
 Pass-6, the release run of release 1.0 (``sixth_pass.rst``): sign-off OPEN
 with 25 groups passing; setup -15.5 ps at SS on 12 endpoints; hold -19.6,

@@ -7,49 +7,51 @@ inner-product, outer-product or Gustavson dataflow, stationary on either
 operand. It is hardened as one flat ASAP7 macro, `lazarette_spmm`, at 1.0 GHz
 with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 
-![Final layout of run pass-7: macros, the units' cells by colour, and the pin edges](runs/layout_overview.png)
+![Final layout of run pass-8: macros, the units' cells by colour, and the pin edges](runs/layout_overview.png)
 
-The design is **not signed off**. The latest routed run, pass-7, took
-pass-6's clock tree through the flow of commit `5a9f723` from global route
-on (hold repair after global route in `func` and `shift`). Its full sign-off
-run ends **SIGNOFF FAIL** with 25 groups passing: hold is met at every
-corner, `slack` failed only on a pending row for hold that nothing was left
-under (now removed), and setup (-9.1 ps), slew (64 pins) and clock-pin slew
-(16 pins) stay open. Release 1.0 is commit
-`58e45f3` (run pass-6), not signed off; release 1.1 has not been made.
+The design is **not signed off**. The latest routed run, pass-8, took the
+clock tree of commit `272e598` (leaf buffers at their registers, gate climb)
+through the flow of commit `bc79fae` from global route on (repair after
+global route with a slew margin, setup in `func`, a second setup and hold
+pass). Its full sign-off run ends **SIGNOFF FAIL** with 25 groups passing:
+hold and clock-pin slew are met (`clocks` failed only on its pending row for
+clock-pin slew, under which nothing fails any more; the row is now removed),
+and setup (-4.4 ps on 2 endpoints) and slew (11 pins) stay open. Release 1.0
+is commit `58e45f3` (run pass-6), not signed off; release 1.1 has not been
+made.
 
 ## Targets and results
 
-Each figure names its run: pass-7 (`runs/seventh_pass.rst`, RTL `7ad6ca3`,
-flow of commit `5a9f723` from global route on, pass-6's tree), pass-6
-(`runs/sixth_pass.rst`, `make signoff` on a clean clone of commit `58e45f3`)
-and place-8b (`runs/placement.rst`). Sign-off figures come from `signoff
-run` with every group and `--record` (`runs/signoff.csv`, from pass-7).
+Each figure names its run: pass-8 (`runs/eighth_pass.rst`, RTL `7ad6ca3`,
+the tree stage of commit `272e598` on pass-6's placement, flow of commit
+`bc79fae` from global route on) and place-8b (`runs/placement.rst`).
+Sign-off figures come from `signoff run` with every group and `--record`
+(`runs/signoff.csv`, from pass-8).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 at 6 lanes) | pass-7 sign-off `bench` |
-| OP merge at the root (`bench_merge_elements_per_cycle`) | >= 0.95 | 1.00 | pass-7 sign-off `bench` |
-| IP latency (`bench_ip_latency_cycles`) | <= 22 | 19 | pass-7 sign-off `bench` |
-| Gust products per lane a cycle, overlapping fibers | >= 0.95 (own goal) | 0.97 (5.81 at 6 lanes) | pass-7 sign-off `bench` |
-| Streaming through the cache | about 0.5 lines a cycle | 0.46 | pass-7 sign-off `bench` |
-| Bench, coverage, mutants | pass | PASS all three; two mutant survivors argued equivalent (`runs/function.rst`, section 5) | pass-7 sign-off |
-| Lane count | 6 to 12, nearest 52,000 cells | 6 (sign-off `size` PASS) | `runs/sizing.rst`, pass-7 sign-off |
+| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 at 6 lanes) | pass-8 sign-off `bench` |
+| OP merge at the root (`bench_merge_elements_per_cycle`) | >= 0.95 | 1.00 | pass-8 sign-off `bench` |
+| IP latency (`bench_ip_latency_cycles`) | <= 22 | 19 | pass-8 sign-off `bench` |
+| Gust products per lane a cycle, overlapping fibers | >= 0.95 (own goal) | 0.97 (5.81 at 6 lanes) | pass-8 sign-off `bench` |
+| Streaming through the cache | about 0.5 lines a cycle | 0.46 | pass-8 sign-off `bench` |
+| Bench, coverage, mutants | pass | PASS all three; two mutant survivors argued equivalent (`runs/function.rst`, section 5) | pass-8 sign-off |
+| Lane count | 6 to 12, nearest 52,000 cells | 6 (sign-off `size` PASS) | `runs/sizing.rst`, pass-8 sign-off |
 | Placed setup slack at SS, 5% OCV, 30 ps uncertainty | -50 ps or better | -46.6 ps | place-8b |
-| Utilization | 46% | 46.1% after placement; **49.2% on the final database (open, own check)** | place-8b, pass-7 `make final-checks` |
+| Utilization | 46% | 46.1% after placement; **49.7% on the final database (open, own check)** | place-8b, pass-8 `make final-checks` |
 | Outline | about 2:1, long side east-west; die at most 64,822 um2 | die 357.3 x 181.4 um (64,822 um2) | place-8b |
-| SLVT share | at most 28% of cells | 6.4% | pass-7 `make final-checks` |
-| Detailed route | no violation | 0 after 8 passes (1 h 45 min at 14 threads, 48.9 GB peak); sign-off `routing` PASS, 1,175,050 um of wire, none above M7 | pass-7 |
-| Setup at SS, extracted | met | **-9.1 ps, 16 endpoints (open)** | pass-7 sign-off `slack` |
-| Hold at SS, TT, FF, extracted, both modes | met | +26.2, +13.7, +2.9 ps (met) | pass-7 sign-off `slack` |
-| Slew and capacitance | Liberty's and the SDC's | **374 ps against 320 on 64 pins at SS (3 at TT, 2 at FF); no capacitance miss (open)** | pass-7 sign-off `electrical` |
-| Port registers from the mean clock arrival | within 50 ps | PASS; own report: 41.8, 32.5, 28.0 ps at SS, TT, FF | pass-7 sign-off `clocks`, `make final-checks` |
-| Clock-pin slew at TT | at most 60 ps | **138.5 ps on 16 pins (open)** | pass-7 sign-off `clocks` |
-| Static IR drop per rail | within 3% | 1.85% (11.6 mV) on the worse rail, over the M9 pins; power 111.0 mW at SS | pass-7 sign-off `ir`, `power` |
-| DRC (kit deck) and LVS | clean | PASS both | pass-7 sign-off |
-| Scan chains on the final netlist | 16, near-equal | SCAN PASS | pass-7 `make scan-sim` |
-| Control outputs known after reset | none unknown | XPROP PASS | pass-7 `make xprop-sim` |
-| Hand-off views read back | agree with the database | `make views` PASS | pass-7 `make views` |
+| SLVT share | at most 28% of cells | 7.1% | pass-8 `make final-checks` |
+| Detailed route | no violation | 0 after 7 passes (1 h 24 min at 14 threads, 48.2 GB peak); sign-off `routing` PASS, 1,181,336 um of wire, none above M7 | pass-8 |
+| Setup at SS, extracted | met | **-4.4 ps, 2 endpoints (open)** | pass-8 sign-off `slack` |
+| Hold at SS, TT, FF, extracted, both modes | met | +9.2, +7.2, +2.3 ps (met) | pass-8 sign-off `slack` |
+| Slew and capacitance | Liberty's and the SDC's | **387 ps against 320 on 11 pins at SS (4 at TT, 3 at FF); no capacitance miss (open)** | pass-8 sign-off `electrical` |
+| Port registers from the mean clock arrival | within 50 ps | PASS; own report: 43.5, 37.3, 34.3 ps at SS, TT, FF | pass-8 sign-off `clocks`, `make final-checks` |
+| Clock-pin slew at TT | at most 60 ps | 53.3 ps (met) | pass-8 sign-off `clocks` |
+| Static IR drop per rail | within 3% | 1.85% (11.6 mV) on the worse rail, over the M9 pins; power 111.1 mW at SS | pass-8 sign-off `ir`, `power` |
+| DRC (kit deck) and LVS | clean | PASS both | pass-8 sign-off |
+| Scan chains on the final netlist | 16, near-equal | SCAN PASS | pass-8 `make scan-sim` |
+| Control outputs known after reset | none unknown | XPROP PASS | pass-8 `make xprop-sim` |
+| Hand-off views read back | agree with the database | `make views` PASS | pass-8 `make views` |
 
 ## Closed
 
@@ -57,24 +59,25 @@ The specification, datasheets and review table; the reference model and
 cases; the full-size RTL (frozen at `7ad6ca3`) and its self-checking bench
 with coverage and mutants; constraints for `func` and `shift`; floorplan,
 pins, power grid and scan; the flow to a routed GDS with no router
-violation; the balanced clock tree with the gate split and clock layers;
-repair after global route, whose hold repair meets sign-off's hold at every
-corner (pass-7); the hand-off views with their read-back; `make signoff` as
-one target; CI (rehearsal on a clean clone with an empty HOME: 15 min on
-commit `4605505`). The full list, with the run of each item, is in
-`runs/status.rst`.
+violation; the balanced clock tree with the gate split and clock layers,
+whose leaf buffers now stand at their registers and meet the clock-pin slew
+limit (pass-8); repair after global route, which meets sign-off's hold at
+every corner (pass-7, pass-8); the hand-off views with their read-back;
+`make signoff` as one target; CI (rehearsal on a clean clone with an empty
+HOME: 16 min on commit `bc79fae`). The full list, with the run of each
+item, is in `runs/status.rst`.
 
 ## Open
 
-* Setup -9.1 ps and slew on 64 pins (pass-7): the ECO on the routed
-  database repairs both at its estimate, but its detailed route reported
-  over 2 million violations in its first pass, for a cause not yet found,
-  so it is out of the path to GDS (`runs/seventh_pass.rst`, section 3).
-* Clock-pin slew at TT, 138.5 ps on 16 pins; the routed tree's late tail and
-  utilization, 49.2% against 46 +- 2: the tree changes of commit `272e598`
-  (leaf buffers at their registers, gate climb) are judged at the tree
-  stage only (trials cts-9, cts-10).
-* `make signoff` from a clean checkout with them, and release 1.1.
+* Setup -4.4 ps on 2 endpoints and slew on 11 pins (pass-8): the ECO on the
+  routed database would repair both, but its detailed route reports over 2
+  million violations in its first pass, for a cause not yet found, so it is
+  out of the path to GDS (`runs/eighth_pass.rst`, section 3).
+* The routed tree's late tail and utilization: the gate climb of commit
+  `272e598` made the latest register come 152.7 ps after the mean at SS
+  (pass-7: 95.9), and the hold cells that followed put utilization at 49.7%
+  against 46 +- 2 (`runs/eighth_pass.rst`, sections 5 and 7).
+* `make signoff` from a clean checkout with the fixes, and release 1.1.
 * Detailed routing needs about 49 GB on this 47 GB machine (swap files).
 
 Each sign-off miss stands in `signoff/pending` with its figure and cause;
@@ -89,8 +92,10 @@ run ends SIGNOFF OPEN, and `signoff run --release` on the same build ends
 `electrical` fail). Its misses: setup -15.5 ps at SS, hold -19.6/-27.1/-36.9
 ps at SS/TT/FF, slew 373 ps against 320 on 77 pins, clock-pin slew 135 ps
 against 60 on 16 pins at TT, utilization 49.1% (`runs/sixth_pass.rst`).
-Release 1.1 has not been made: it waits for a routed ECO and for the tree
-changes judged at global route, then `make signoff` from a clean checkout.
+Release 1.1 has not been made: it waits for a tree without the late tail
+(the gate climb out or run on the global route's parasitics, repeaters on
+the trunk's long nets) and for the setup and slew misses to close, then
+`make signoff` from a clean checkout.
 
 ## Use
 
@@ -98,8 +103,8 @@ The tools that the project needs are on the build machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME` with the
 ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
 Python 3 and GNU make. Detailed routing of the full design peaks at about
-49 GB (runs pass-2 to pass-7): on a machine with less memory, add swap before
-`make route`, which checks memory and swap first (pass-6 and pass-7 ran on
+49 GB (runs pass-2 to pass-8): on a machine with less memory, add swap before
+`make route`, which checks memory and swap first (pass-6 to pass-8 ran on
 47 GB with 56 GB of swap files). Every stage runs with 8 threads
 and detailed routing with 14 (its memory follows the routed area, not the
 thread count); the thread counts are part of the stages' stamps, so another
