@@ -22,7 +22,7 @@ ECO_MEMORY_GB   ?= $(ROUTE_MEMORY_GB)
 
 CHECK_MEMORY := $(FLOW_ROOT)/scripts/check_memory.sh
 
-ECO_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/eco.mk $(addprefix $(FLOW_DIR)/,eco.tcl eco_route.tcl eco_session.tcl) \
+ECO_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/eco.mk $(addprefix $(FLOW_DIR)/,eco_rc.tcl eco.tcl eco_route.tcl eco_session.tcl) \
               $(CHECK_MEMORY)
 
 $(FLOW_STAMPS)/eco.hash: FLOW_INPUTS   = $(ECO_INPUTS)
@@ -40,13 +40,14 @@ eco_session = $(ORFS_MAKE_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_N
 # stops on a pin without an access point (DRT-1231, flow/eco_route.tcl).
 ECO_ROUTE_TRIES ?= 4
 
-# Repair, placement and global route in one session, detailed route and fill
-# in a second, so that a failed route can be run again from the first's
+# Extraction in one session, repair, placement and global route in a second,
+# detailed route and fill in a third, so that a failed route can be run again from the first's
 # database. Each session must also end with its own 'eco: wrote' line, so that
 # one that stops early without an error still fails.
 define eco_stage
 	@mkdir -p $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
-	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb $(ECO_DIR)/5_4_eco_access.txt
+	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb $(ECO_DIR)/5_4_eco_access.txt $(ECO_DIR)/5_4_eco_before.spef
+	$(call eco_session,eco_rc,5_4_eco_rc,$(ECO_INPUT))
 	$(call eco_session,eco,5_4_eco_repair,$(ECO_INPUT))
 	$(CHECK_MEMORY) $(ECO_MEMORY_GB) "ECO detailed route"
 	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
@@ -65,11 +66,11 @@ $(ECO_ODB): $(ECO_INPUT) $(FLOW_STAMPS)/eco.hash
 	$(eco_stage)
 
 # The ECO is in the path to GDS only with ECO_IN_PATH = 1: its detailed
-# route has not yet run to its end, and its first pass reported over 2
-# million violations in pass-7 and trial eco-9 (runs/seventh_pass.rst,
-# section 3), so by default 5_route.odb is the detailed route's database with
-# fill. With 1, it
-# is the ECO's, routed and filled, with the route's SDC.
+# route has not yet run to its end. Its first pass reported over 2 million
+# violations in pass-7 and trial eco-9, on a database whose wires the repair
+# session's extraction had rewritten (runs/eighth_pass.rst, section 3); the
+# extraction now has a session of its own. By default 5_route.odb is the detailed route's database with fill.
+# With 1, it is the ECO's, routed and filled, with the route's SDC.
 ECO_IN_PATH ?= 0
 
 ifeq ($(ECO_IN_PATH),1)

@@ -11,8 +11,10 @@ set eco_dir $::env(ECO_DIR)
 # Figures before the ECO
 # ------------------------------------------------------------------------------
 
+# The parasitics come from the extraction session (eco_rc.tcl), which
+# leaves the database as the router wrote it.
 remove_fillers
-eco_extract $eco_dir/5_4_eco_before.spef
+eco_read_spef $eco_dir/5_4_eco_before.spef
 set before [eco_figures]
 eco_write_figures $before $eco_dir/5_4_eco_before.txt
 puts "eco: before $before"

@@ -45,30 +45,13 @@ if {[file exists $access_file]} {
   }
 }
 
-# Global route's incremental end, in a session that read the database from
-# a file, gave every net new guides, and the router routed them all again
-# (pass-7's ECO, runs/seventh_pass.rst section 3). Nets that kept their wires
-# lose their guides here, so that only the nets whose wires the repair
-# session destroyed are routed (trials eco-8 and eco-9: 1,546 nets, and
-# 19,226 wires in track assignment against 1,180,409). The first pass still
-# reported over 2 million violations at 30% of the die with or without this
-# (eco-9), for a cause not yet found, so the ECO stays out of the path to GDS
-# (flow/eco.mk).
-set kept 0
-set to_route 0
-foreach net [$block getNets] {
-  if {[llength [$net getGuides]] == 0} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } else {
-    incr to_route
-  }
-}
-puts "eco: guides cleared on $kept nets that kept their wires, $to_route nets to route"
-
+# Global route's incremental end, in a session that read the database from a
+# file, gives every net new guides (pass-7's ECO, runs/seventh_pass.rst
+# section 3); the router still leaves nets that have a wire alone in its
+# first passes. Their guides stay: on the platform's small example design a
+# route with the guides of kept nets cleared left violations next to them
+# that no later pass could repair, and with the guides kept it ended clean
+# (runs/eighth_pass.rst, section 3).
 set start [clock seconds]
 if {[catch {detailed_route {*}$route_args} message]} {
   if {[regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin_name]} {
@@ -100,6 +83,18 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+if {$violations > 0 || $unrouted} {
+  error "eco: detailed route left $violations violations and unrouted nets ($unrouted), see $drc_report"
+}
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+
+# Written before the extraction below, which rewrites the wires
+# (eco_rc.tcl).
+write_db $::env(ECO_OUTPUT)
+
 # ------------------------------------------------------------------------------
 # Before and after
 # ------------------------------------------------------------------------------
@@ -121,14 +116,4 @@ dict for {key value} $changes {
 puts [format "%-28s %10s %10d %10s" "route violations" "" $violations ""]
 puts [format "%-28s %10s %10d %10s" "unrouted nets" "" $unrouted ""]
 puts [format "%-28s %10s %10s %10s" "antenna violations" "" $antennas ""]
-
-if {$violations > 0 || $unrouted} {
-  error "eco: detailed route left $violations violations and unrouted nets ($unrouted), see $drc_report"
-}
-
-# ------------------------------------------------------------------------------
-# Database
-# ------------------------------------------------------------------------------
-
-write_db $::env(ECO_OUTPUT)
 puts "eco: wrote $::env(ECO_OUTPUT)"

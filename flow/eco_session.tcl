@@ -19,14 +19,20 @@ set_propagated_clock [all_clocks]
 # once, it left fast-corner hold a few ps off sign-off's.
 define_process_corner -ext_model_index 0 X
 
+# The extractor rewrites every net's wire (eco_rc.tcl), so a session that
+# extracts writes no database that the router reads afterwards.
 proc eco_extract {spef} {
   set start [clock seconds]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  eco_read_spef $spef
+  puts "eco: extraction [expr {[clock seconds] - $start}] s, [file tail $spef]"
+}
+
+proc eco_read_spef {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  puts "eco: extraction [expr {[clock seconds] - $start}] s, [file tail $spef]"
 }
 
 # ------------------------------------------------------------------------------

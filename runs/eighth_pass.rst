@@ -1,7 +1,8 @@
 .. ---------------------------------------------------------------------------
 .. eighth_pass.rst : the tree's leaf fix routed, repair after global route
 ..                   with a slew margin and a second setup pass (pass-8);
-..                   the ECO's route and the tree's late tail read further
+..                   the cause of the ECO route's violations; the tree's
+..                   late tail read further
 .. ---------------------------------------------------------------------------
 
 ==========================================================================
@@ -40,15 +41,15 @@ late tail (sections 3 and 5).
 Pass-8 is a clean clone of commit ``bc79fae`` (RTL ``7ad6ca3``) whose build
 folder held trial cts-10's databases up to the tree stage. Trial cts-10 had
 run the tree stage of the working tree that became commit ``272e598``; that
-commit differs from it only by a helper procedure in ``flow/clock_leaf.tcl``
+commit differs from it only by a procedure in ``flow/clock_leaf.tcl``
 that returns the same lists, so the tree stage was not run again: the stamps
 were written from the clone's files and the databases dated after them, and
 ``make global_route`` and then ``make signoff`` ran from global route on.
 The detailed route had the machine to itself except for trial cts-11 and its
 global-route reading (section 5), which ran beside its first 45 minutes.
 
-3 The ECO's route: what the violations are not
-==============================================
+3 The ECO's route: the cause of its violations
+=============================================
 
 Pass-7's ECO route and trial eco-9 reported over 2 million violations at
 30% of the router's first pass (``seventh_pass.rst``, section 3). Three
@@ -76,18 +77,39 @@ again in a new session, 8 threads         million); 43 GB resident at 30%,
 
 So the router takes the full design's routed database as routed when
 nothing has changed, and the mass of violations comes from what the ECO
-changed. A comparison of pass-7's ``5_4_eco_grt.odb`` with its input, cell by
-cell and net by net, found 336 new cells, 339 cells with another master (302
-of them LVT to SLVT, whose outlines and pins are the same: the two
-libraries' abstracts differ only in the threshold-voltage implant layer of
-their obstructions), 14 cells moved, and 1,546 nets without a wire; every
-other net kept its wire, and every net had guides. The markers that the
-router printed (``marker bloat`` warnings) name nets that kept their wires,
-so the violations lie on old wires, not on the rerouted ones. The violation
-report is written only at the end of a pass, and the pass did not end in
-the time the machine could give it beside pass-8; the cause is still open.
-Clearing the guides of kept nets (commit ``5b27201``) is also wrong in
-general: on gcd it left violations that the router could not repair.
+session did to it. A comparison of pass-7's ``5_4_eco_grt.odb`` with its
+input, cell by cell and net by net, found 336 new cells, 339 cells with
+another master (302 of them LVT to SLVT, whose outlines and pins are the
+same: the two libraries' abstracts differ only in the threshold-voltage
+implant layer of their obstructions), 14 cells moved, and 1,546 nets
+without a wire; every other net kept a wire, and every net had guides. The
+router's marker warnings name nets that kept their wires.
+
+The first pass was then run to its end on that database (pass-7's
+``5_4_eco_grt.odb`` with the committed route session of commit ``5b27201``,
+first pass only, 14 threads, beside trial grt-9): 2,132,173 violations at
+30%, 5,483,755 at 100%, 57 minutes, 46 GB resident. The router then printed
+``pin not visited`` for nets that had kept their wires (``net30774``: 17
+pins, ``net26832``: 17, ``_007685_``: 5, and many more), stopped on
+``checkConnectivity break`` and crashed (signal 11) before it wrote its
+report. So in the router's eyes the kept wires no longer reached their pins.
+Their encodings were then compared, net by net, between the routed database
+and the ECO's: every net read differs, and the ECO's is the shorter, with
+pin marks that the router's encoding has not (``net30774``: 420 steps
+against 186; ``_036194_``: 54 against 22; ``u_distribution.stage_data[113]``:
+282 against 102). The ECO's repair session had extracted the routed database
+in the session that then wrote it for the router, and the extractor rewrites
+each net's wire into its own order. That rewrite, rather than the ECO's
+changes, is the likeliest reading of the wires that the router found
+broken; trial eco-10 tests it.
+
+The fix (``flow/eco_rc.tcl`` and the stage of ``flow/eco.mk``) extracts the
+routed database in a session of its own, which writes only the SPEF; the
+repair session reads that SPEF and writes the database for the router, and
+the route session writes its database before it extracts for the
+before-and-after table. The guides of kept nets now stay: on gcd, clearing
+them left violations that no pass could repair (the table above). Trial
+eco-10 runs the stage so changed on pass-8's routed database (section 8).
 
 4 Global route
 ==============

@@ -83,9 +83,11 @@ The open items, in the order of the work, with the figures of run pass-8
   session ran on pass-7, but its detailed route reported over 2 million
   violations in its first pass (pass-7's ECO, trials eco-8 and eco-9). A
   clean routed database read from its file routes again with 328 violations
-  at the same point, so the violations come from what the ECO changes; the
-  cause has not been found (section 3 of ``eighth_pass.rst``). The ECO is
-  out of the path to GDS (``ECO_IN_PATH = 1`` puts it in).
+  at the same point; the ECO's database had every kept net's wire rewritten
+  by the extraction of its repair session, and the router found pins of kept
+  nets cut off (section 3 of ``eighth_pass.rst``). The extraction now runs
+  in a session of its own. The stage is out of the path to GDS
+  (``ECO_IN_PATH = 1`` puts it in) until its route ends clean.
 * Detailed routing needs about 49 GB (48.2 GB in pass-8 at 14 threads, 1 h
   24 min); this machine has 47 GB, and routes run with swap files added by
   hand. ``make route`` stops at once when memory and swap fall short.

@@ -70,9 +70,12 @@ item, is in `runs/status.rst`.
 ## Open
 
 * Setup -4.4 ps on 2 endpoints and slew on 11 pins (pass-8): the ECO on the
-  routed database would repair both, but its detailed route reports over 2
-  million violations in its first pass, for a cause not yet found, so it is
-  out of the path to GDS (`runs/eighth_pass.rst`, section 3).
+  routed database would repair both. Its detailed route reported over 2
+  million violations in its first pass, on a database whose wires the
+  repair session's extraction had rewritten; the extraction now runs in a
+  session of its own, and the stage stays out of the path to GDS until its
+  route ends clean
+  (`runs/eighth_pass.rst`, section 3).
 * The routed tree's late tail and utilization: the gate climb of commit
   `272e598` made the latest register come 152.7 ps after the mean at SS
   (pass-7: 95.9), and the hold cells that followed put utilization at 49.7%
@@ -122,7 +125,7 @@ count redoes the flow from synthesis.
 | `make final-checks`, `make layout-image-overview` | The clock report at SS, TT and FF with the final parasitics and the floorplan check of the final database; the README picture |
 | `make views` | The hand-off views of the final database (GDS, abstract LEF, netlists, Liberty and SPEF at SS and FF, each mode's SDC, pin order) and their read-back; `make views-check-bad` plants a fault in each |
 | `make own-checks-bad` | Plants a fault for each of the project's own layout checks and passes only when every check fails |
-| `make eco` | The ECO stage on the routed database: repair with extracted parasitics, detailed route of the changed nets, fill; in the path to GDS only with `ECO_IN_PATH=1`, since its route has not yet run to its end |
+| `make eco` | The ECO stage on the routed database: extraction in a session of its own, repair with its parasitics, detailed route of the changed nets, fill; in the path to GDS only with `ECO_IN_PATH=1`, since its route has not yet run to its end |
 | `make signoff` | The flow to GDS, then the project's own checks and views beside the whole sign-off run with `--record`; a failing own check does not stop the sign-off run, and make fails if either failed |
 
 `build/` holds every result and may be a link to a cache folder. The
