@@ -49,7 +49,7 @@ The detailed route had the machine to itself except for trial cts-11 and its
 global-route reading (section 5), which ran beside its first 45 minutes.
 
 3 The ECO's route: the cause of its violations
-=============================================
+==============================================
 
 Pass-7's ECO route and trial eco-9 reported over 2 million violations at
 30% of the router's first pass (``seventh_pass.rst``, section 3). Three
@@ -85,7 +85,7 @@ implant layer of their obstructions), 14 cells moved, and 1,546 nets
 without a wire; every other net kept a wire, and every net had guides. The
 router's marker warnings name nets that kept their wires.
 
-The first pass was then run to its end on that database (pass-7's
+The first pass was then run to its end on that database (trial eco-9b: pass-7's
 ``5_4_eco_grt.odb`` with the committed route session of commit ``5b27201``,
 first pass only, 14 threads, beside trial grt-9): 2,132,173 violations at
 30%, 5,483,755 at 100%, 57 minutes, 46 GB resident. The router then printed
@@ -109,7 +109,7 @@ repair session reads that SPEF and writes the database for the router, and
 the route session writes its database before it extracts for the
 before-and-after table. The guides of kept nets now stay: on gcd, clearing
 them left violations that no pass could repair (the table above). Trial
-eco-10 runs the stage so changed on pass-8's routed database (section 8).
+eco-10 runs the stage so changed on pass-8's routed database (section 9).
 
 4 Global route
 ==============
@@ -310,23 +310,71 @@ Read by class:
 * The routed tree's tail is worse: the latest register comes 152.7 ps after
   the mean at SS against 95.9 in pass-7, and 135.1 against 67.7 at FF. The
   clock cells moved by at most 2.2 um between the tree stage and the global
-  route (216 of 7,360 moved), so the tail is the tree's own, not the
-  repairs'. With the same placement, the differences from pass-6's tree are
-  the leaf split and the gate climb; the climb hangs late gates on higher,
-  longer nets, and on the routed wires that made them later, not earlier.
-  The hold cells of global route (3,150 against about 600 in pass-7) and the
-  utilization follow from it.
+  route (216 of 7,360 moved), so the tail does not come from clock cells
+  that the repairs pushed aside. With the same placement, pass-8's tree
+  differs from pass-6's by the leaf split and the gate climb, and its global
+  route by the reworked repair. Trial grt-9 (section 9) took cts-9's tree,
+  the leaf split without the climb, through pass-8's global route: its hold
+  repair met 3,249 endpoints (pass-8: 3,194; pass-7: 625), so the climb is
+  not what multiplied the hold endpoints; the leaf split or the reworked
+  repair did, and the two have not been separated. The hold cells of global
+  route (3,150 against about 600 in pass-7) and the utilization follow.
 
 8 What follows
 ==============
 
-* Keep the leaf split, and take the gate climb out of the tree stage (its
-  routed result above), or run it on the global route's parasitics of the
-  clock nets.
+* Separate the causes of the routed tail and the hold growth: pass-6's tree
+  through pass-8's global route, and cts-9's tree routed.
 * Give the free trunk's long nets repeaters, or split them, at the tree
   stage: ``clkbuf_2_1_0_clk``'s net misses the slew limit at its far loads
-  and feeds the latest registers (section 5).
+  and feeds the latest registers (section 5); or balance the tree on the
+  global route's parasitics of the clock nets.
 * Repair the design once more after the last hold repair at global route,
   so that hold cells on long wires meet the slew limit.
-* The ECO on the routed database: find what the router counts in its first
-  pass (section 3).
+* The ECO on the routed database with its extraction in a session of its
+  own (section 3; trial eco-10 in section 9), then in the path to GDS.
+
+9 Trials after the sign-off run
+===============================
+
+Two trials ran after pass-8's sign-off run, beside each other and beside the
+CI rehearsal.
+
+Trial grt-9 took trial cts-9's tree (``seventh_pass.rst``: the leaf split
+without the gate climb, on pass-6's placement) through the global route of
+commit ``efa42cf`` (repair as in ``bc79fae``), to tell the climb's share of
+pass-8's hold growth:
+
+================================= ============ ============ ============
+Figure at global route            pass-7       pass-8       grt-9
+================================= ============ ============ ============
+tree                              pass-6's     cts-10's     cts-9's
+design repair                     397 nets     567 nets     541 nets
+setup endpoints in the first      4,457 (flow  2,537        2,030
+repair                            mode)
+setup after the first repair and  -            +7.44 ps     +7.08 ps
+route (``func``)
+hold endpoints at FF before       625, worst   3,194, worst 3,249, worst
+repair                            -37.0 ps     -176.4 ps    -152.4 ps
+hold TNS before repair            -1,977 ps    -194,713 ps  -122,492 ps
+================================= ============ ============ ============
+
+Without the climb the hold misses are smaller (worst and total), but as
+many: the climb is not what multiplied them. What pass-8 and grt-9 share
+against pass-7 is the leaf split and the reworked repair after global route,
+and which of the two it is has not been separated.
+
+Trial eco-10 ran the ECO stage as changed in commit ``74c2ef5`` (extraction
+in a session of its own, guides kept) with ``make eco-dev`` on pass-8's
+routed database, 14 threads. Its extraction session took 156 s, and the
+repair session's figures before repair equal sign-off's (setup -4.4 ps at
+SS in ``func``, hold +2.3 ps at FF). The repair: design repair 3 buffers on
+5 nets; setup repair on 137 of 275 endpoints below the 20 ps margin, 98
+resized cells (91 by threshold voltage), to +20.1 ps at its estimate; hold
+repair 323 cells on 294 endpoints below the 15 ps margin; 349 cells new or
+with another footprint, 672 nets touched, no clock net, 345 wires
+destroyed. Track assignment handled the wires of every net (the guides of
+all nets stay), and the router's first pass reported 0 violations at 10%
+and 20% and 1,011 at 30%, against 2,132,173 at the same point in eco-9. So
+the extraction's rewrite of the wires was the cause of the mass of
+violations.

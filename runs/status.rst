@@ -71,14 +71,16 @@ The open items, in the order of the work, with the figures of run pass-8
   repair does not touch; four are pins of hold cells placed after the design
   repair at global route.
 * The routed tree's late tail and utilization: the latest register comes
-  152.7 ps after the mean at SS (pass-7: 95.9), below gates that the gate
-  climb of commit ``272e598`` hung on higher, longer nets of the free trunk;
-  the hold repair after global route then needed 3,150 cells (pass-7: about
-  600), and utilization is 49.7% against the own check's 46 +- 2 (pass-7:
-  49.2%). Trial cts-11 showed that the tree stage's placement estimate hides
-  the delay of long clock nets (section 5 of ``eighth_pass.rst``): the next
-  step is to take the climb out, or run it on the global route's parasitics,
-  and to give the trunk's long nets repeaters.
+  152.7 ps after the mean at SS (pass-7: 95.9); the hold repair after global
+  route then needed 3,150 cells (pass-7: about 600), and utilization is
+  49.7% against the own check's 46 +- 2 (pass-7: 49.2%). Pass-8's tree adds
+  the leaf split and the gate climb to pass-6's, and its global route the
+  reworked repair; trial grt-9 (the leaf split without the climb, through
+  the same global route) met as many hold endpoints as pass-8, so the climb
+  is not the main cause, and the other two are not yet separated. Trial
+  cts-11 showed that the tree stage's placement estimate hides the delay of
+  long clock nets (section 5 of ``eighth_pass.rst``); the trunk's long nets
+  need repeaters.
 * The ECO, which repairs setup and slew on the routed database: its repair
   session ran on pass-7, but its detailed route reported over 2 million
   violations in its first pass (pass-7's ECO, trials eco-8 and eco-9). A
@@ -86,8 +88,11 @@ The open items, in the order of the work, with the figures of run pass-8
   at the same point; the ECO's database had every kept net's wire rewritten
   by the extraction of its repair session, and the router found pins of kept
   nets cut off (section 3 of ``eighth_pass.rst``). The extraction now runs
-  in a session of its own. The stage is out of the path to GDS
-  (``ECO_IN_PATH = 1`` puts it in) until its route ends clean.
+  in a session of its own (commit ``74c2ef5``), and trial eco-10 on pass-8's
+  routed database counted 1,011 violations at 30% of the first pass, where
+  eco-9 had 2,132,173 (section 9). The stage is out of the path to GDS
+  (``ECO_IN_PATH = 1`` puts it in) until its route has ended clean in a full
+  run.
 * Detailed routing needs about 49 GB (48.2 GB in pass-8 at 14 threads, 1 h
   24 min); this machine has 47 GB, and routes run with swap files added by
   hand. ``make route`` stops at once when memory and swap fall short.

@@ -72,14 +72,17 @@ item, is in `runs/status.rst`.
 * Setup -4.4 ps on 2 endpoints and slew on 11 pins (pass-8): the ECO on the
   routed database would repair both. Its detailed route reported over 2
   million violations in its first pass, on a database whose wires the
-  repair session's extraction had rewritten; the extraction now runs in a
-  session of its own, and the stage stays out of the path to GDS until its
-  route ends clean
+  repair session's extraction had rewritten. With the extraction in a
+  session of its own (commit `74c2ef5`), trial eco-10 on pass-8 counted
+  1,011 violations where eco-9 had 2.1 million; the stage stays out of the
+  path to GDS until its route has ended clean in a full run
   (`runs/eighth_pass.rst`, section 3).
-* The routed tree's late tail and utilization: the gate climb of commit
-  `272e598` made the latest register come 152.7 ps after the mean at SS
-  (pass-7: 95.9), and the hold cells that followed put utilization at 49.7%
-  against 46 +- 2 (`runs/eighth_pass.rst`, sections 5 and 7).
+* The routed tree's late tail and utilization: on the tree of commit
+  `272e598` the latest register came 152.7 ps after the mean at SS (pass-7:
+  95.9), the hold repair after global route needed 3,150 cells (pass-7:
+  about 600), and utilization is 49.7% against 46 +- 2; the leaf split and
+  the reworked repair are not yet separated as causes, and the gate climb is
+  not the main one (trial grt-9, `runs/eighth_pass.rst`, sections 5, 7, 9).
 * `make signoff` from a clean checkout with the fixes, and release 1.1.
 * Detailed routing needs about 49 GB on this 47 GB machine (swap files).
 
@@ -96,9 +99,9 @@ run ends SIGNOFF OPEN, and `signoff run --release` on the same build ends
 ps at SS/TT/FF, slew 373 ps against 320 on 77 pins, clock-pin slew 135 ps
 against 60 on 16 pins at TT, utilization 49.1% (`runs/sixth_pass.rst`).
 Release 1.1 has not been made: it waits for a tree without the late tail
-(the gate climb out or run on the global route's parasitics, repeaters on
-the trunk's long nets) and for the setup and slew misses to close, then
-`make signoff` from a clean checkout.
+(its cause separated, repeaters on the trunk's long nets), for the ECO in
+the path to GDS and for the setup and slew misses to close, then `make
+signoff` from a clean checkout.
 
 ## Use
 
