@@ -50,7 +50,7 @@ eco-9     7ad6ca3 6       ECO route trial  -        -           -     -        -
 cts-11    7ad6ca3 6       clock tree trial +10.6    0           15.0  -        -    21,442    ``eighth_pass.rst``
 pass-8    7ad6ca3 6       GDS, sign-off    -4.4     -7          +2.3  0        0    21,759    ``eighth_pass.rst``
 eco-9b    7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``eighth_pass.rst``
-grt-9     7ad6ca3 6       global route     +7.1     0           -152  0        -    -         ``eighth_pass.rst``
+grt-9     7ad6ca3 6       global route     +1.0     0           -152  0        -    21,748    ``eighth_pass.rst``
 eco-10    7ad6ca3 6       ECO route trial  -4.4     -           +2.3  -        -    -         ``eighth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
@@ -145,9 +145,9 @@ cell area), and its utilization is 49.7% (own check).
 Trial eco-9b ran eco-9's route on pass-7's ECO database to the end of the
 router's first pass (5.5 million violations; the router then crashed), and
 has no timing figures. Trial grt-9 took cts-9's tree through the global
-route of commit ``efa42cf``; its WNS is the worst at SS in ``func`` after
-the first setup repair and route, and its hold the worst at FF before hold
-repair. Trial eco-10 ran the ECO stage of commit ``74c2ef5`` on pass-8's
+route of commit ``efa42cf``; its WNS is the worst at SS in ``func`` at the
+end of global route, its hold the worst at FF before hold repair, and its
+area the database's cell area. Trial eco-10 ran the ECO stage of commit ``74c2ef5`` on pass-8's
 routed database; its WNS and hold are the repair session's figures before
 repair (the same as pass-8's sign-off).
 

@@ -357,10 +357,24 @@ route (``func``)
 hold endpoints at FF before       625, worst   3,194, worst 3,249, worst
 repair                            -37.0 ps     -176.4 ps    -152.4 ps
 hold TNS before repair            -1,977 ps    -194,713 ps  -122,492 ps
+setup after hold repair and       -            -36.5 ps     +0.10 ps
+route (``func``)
+setup at the end (``func``)       -2.7 ps      -0.85 ps     +0.96 ps
+                                  (flow mode)
+slew violations at the end        0            6            5
+hold cells in the database        7,790        10,273       10,167 (7,357
+                                                            from the tree)
+cell area (um2)                   -            21,759       21,748
+wall time                         68 min       78 min       98 min (beside
+                                                            eco-9b, eco-10
+                                                            and CI)
 ================================= ============ ============ ============
 
 Without the climb the hold misses are smaller (worst and total), but as
-many: the climb is not what multiplied them. What pass-8 and grt-9 share
+many, and the hold cells nearly as many (2,810 added at global route,
+against 3,150): the climb is not what multiplied them. Setup held up better
+through the hold repair (+0.10 ps against -36.5 ps) and ended at +0.96 ps
+at the estimate. What pass-8 and grt-9 share
 against pass-7 is the leaf split and the reworked repair after global route,
 and which of the two it is has not been separated.
 
