@@ -389,6 +389,10 @@ repair 323 cells on 294 endpoints below the 15 ps margin; 349 cells new or
 with another footprint, 672 nets touched, no clock net, 345 wires
 destroyed. Track assignment handled the wires of every net (the guides of
 all nets stay), and the router's first pass reported 0 violations at 10%
-and 20% and 1,011 at 30%, against 2,132,173 at the same point in eco-9. So
-the extraction's rewrite of the wires was the cause of the mass of
-violations.
+and 20% and 1,011 at 30%, against 2,132,173 at the same point in eco-9,
+and it ended with 2,655 (pass-8's full route: 53,967 after its first pass).
+So the extraction's rewrite of the wires was the cause of the mass of
+violations. The first pass took 25 minutes, at 46 GB; the second was running when
+this record was written, and the route's end, its time, its memory and the
+before-and-after table of the ECO are not known yet. The stage stays out of
+the path to GDS until a full run has routed it clean.
