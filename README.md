@@ -64,7 +64,7 @@ whose leaf buffers now stand at their registers and meet the clock-pin slew
 limit (pass-8); repair after global route, which meets sign-off's hold at
 every corner (pass-7, pass-8); the hand-off views with their read-back;
 `make signoff` as one target; CI (rehearsal on a clean clone with an empty
-HOME: 16 min on commit `bc79fae`). The full list, with the run of each
+HOME: 17 min on commit `74c2ef5`). The full list, with the run of each
 item, is in `runs/status.rst`.
 
 ## Open
