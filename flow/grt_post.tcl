@@ -42,6 +42,40 @@ proc grt_post_reroute {report} {
   estimate_parasitics -global_routing
 }
 
+# The clock nets' worst load slews at the global route's estimate, before and
+# after the repairs, to set beside sign-off's extracted figures. In pass-8's
+# sign-off three leaf buffers' inputs on the free trunk's net of
+# clkbuf_2_1_0_clk were over the slew limit (up to 387 ps at SS), where the
+# tree stage's placement estimate reads 113 ps on the same net at SS; sizing
+# its driver up to BUFx24 took that estimate only to 102 ps, since the wire
+# and not the driver sets it. Design repair leaves clock nets alone.
+namespace eval grt_post {}
+
+# The worst slew at the loads of a net, ps, over the loaded corners
+proc grt_post::load_slew {net_name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net_name]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc grt_post::clock_slew_report {label count} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lappend rows [list [load_slew [$net getName]] [$net getName] [llength [$net getITerms]]]
+  }
+  puts "grt_post: worst clock-net load slews $label, of [llength $rows] clock nets"
+  foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]] {
+    puts [format "grt_post:   %7.1f ps  %-44s %d pins" {*}$row]
+  }
+}
+
+grt_post::clock_slew_report "at the global route" 12
+
 # Pass-7's sign-off extraction put 64 pins up to 17% over the slew limit that
 # this repair had met at the global route's estimate (runs/seventh_pass.rst),
 # so design repair keeps the tree stage's 20% slew margin. No capacitance
@@ -99,10 +133,23 @@ grt_post_hold
 grt_post_reroute congestion_post_grt_final.rpt
 grt_post_report "second setup and hold repair"
 
+# Pass-8 ended its global route with 6 pins over the slew limit, and its
+# sign-off with 11, four of them pins of hold cells that came after the only
+# design repair (runs/eighth_pass.rst, section 7). Design repair runs once
+# more on the rerouted wires of the last hold cells, with the same margin,
+# and hold once more after its route, since a resized driver can speed up a
+# short path.
+repair_design_helper
+grt_post_reroute congestion_post_grt_design2.rpt
+grt_post_hold
+grt_post_reroute congestion_post_grt_hold2.rpt
+grt_post_report "last design and hold repair"
+
 global_connect
 check_placement -verbose
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 puts "grt_post: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+grt_post::clock_slew_report "after the repairs" 12
 write_guides $::env(RESULTS_DIR)/route.guide
