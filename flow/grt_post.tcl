@@ -138,8 +138,26 @@ grt_post_report "second setup and hold repair"
 # design repair (runs/eighth_pass.rst, section 7). Design repair runs once
 # more on the rerouted wires of the last hold cells, with the same margin,
 # and hold once more after its route, since a resized driver can speed up a
-# short path.
-repair_design_helper
+# short path. This repair is for slew and capacitance only: in trial grt-10
+# (pass-6's tree through this stage) the flow mode's fanout limit of 24,
+# which is there to build the scan-enable tree at the first design repair,
+# caught one net over it after the setup and hold passes, and design repair
+# strung a delay cell and five BUFx2 in series on that net, on a path of 36
+# stages, so that setup went from +18.3 to -234 ps. The limit is lifted for this
+# repair and the delay cells barred, and both are set back after it.
+proc grt_post_design_slew {} {
+  set flow_mode [expr {$::env(SDC_MODE) eq "flow"}]
+  if {$flow_mode} {
+    set_max_fanout 100000 [current_design]
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_design_helper
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  if {$flow_mode} {
+    set_max_fanout 24 [current_design]
+  }
+}
+grt_post_design_slew
 grt_post_reroute congestion_post_grt_design2.rpt
 grt_post_hold
 grt_post_reroute congestion_post_grt_hold2.rpt
