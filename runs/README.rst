@@ -52,6 +52,9 @@ pass-8    7ad6ca3 6       GDS, sign-off    -4.4     -7          +2.3  0        0
 eco-9b    7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``eighth_pass.rst``
 grt-9     7ad6ca3 6       global route     +1.0     0           -152  0        -    21,748    ``eighth_pass.rst``
 eco-10    7ad6ca3 6       ECO route trial  -4.4     -           +2.3  -        -    -         ``eighth_pass.rst``
+grt-10    7ad6ca3 6       global route     -234.0   -           -     0        -    21,503    ``ninth_pass.rst``
+pass-9    7ad6ca3 6       GDS, sign-off    lost     lost        lost  0        0    21,761    ``ninth_pass.rst``
+pass-10   7ad6ca3 6       GDS, sign-off    -5.5     -37         +1.9  0        0    21,761    ``ninth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit
@@ -151,6 +154,19 @@ area the database's cell area. Trial eco-10 ran the ECO stage of commit ``74c2ef
 routed database; its WNS and hold are the repair session's figures before
 repair (the same as pass-8's sign-off).
 
+Trial grt-10 took the tree stage of commit ``58e45f3`` (pass-6's tree) on
+pass-8's placement through the global route of commit ``881f6ea``; its WNS
+is the worst at SS in ``func`` at the end of global route, after a last
+design repair that commit ``82318e4`` then changed, and its area the
+database's cell area. Pass-9 is ``make signoff`` on a clean clone of
+commit ``5d3d943`` with the global route of commit ``881f6ea``; its
+sign-off run ended SIGNOFF OPEN (``slack`` and ``electrical`` open), and
+its figures by class were lost with the machine that held its build before
+they were read (area: the global route's cell area). Pass-10 is ``make
+signoff`` on a clean clone of commit ``82318e4`` with an empty build; its
+figures are those of its full sign-off run (hold at FF; DRC as the router's
+count; area the sign-off's cell area), and it is the build of release 1.1.
+
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on
-pass-8, and the sign-off check ``record`` compares later runs with it.
+pass-10, and the sign-off check ``record`` compares later runs with it.
