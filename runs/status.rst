@@ -56,6 +56,19 @@ gave each figure. Run records are the other files of this folder, and
 2 Open
 ======
 
+Run pass-10 (``ninth_pass.rst``, ``make signoff`` on a clean checkout of
+commit ``82318e4``, the build of release 1.1) supersedes the pass-8 figures
+below: SIGNOFF OPEN with 26 groups passing; setup -5.5 ps at SS on 13
+endpoints (same worst path as pass-8); slew 378.4 ps against 320 on 3 pins
+at each corner, all inputs of leaf buffers on the trunk net of
+``clkbuf_2_1_0_clk`` (the hold-cell and data pins of pass-8 are cleared);
+hold +8.8, +6.8, +1.9 ps at SS, TT, FF (met); utilization 49.7%. Release
+1.1 (commit ``82318e4``): ``signoff run --release`` SIGNOFF FAIL on
+``slack`` and ``electrical``. Trial grt-10 names the tree of commit
+``272e598`` as the cause of the hold growth. The ECO was not run in this
+round. The items below keep pass-8's wording where pass-10 did not change
+them:
+
 The open items, in the order of the work, with the figures of run pass-8
 (``eighth_pass.rst``) unless another run is named:
 
@@ -96,8 +109,7 @@ The open items, in the order of the work, with the figures of run pass-8
 * Detailed routing needs about 49 GB (48.2 GB in pass-8 at 14 threads, 1 h
   24 min); this machine has 47 GB, and routes run with swap files added by
   hand. ``make route`` stops at once when memory and swap fall short.
-* ``make signoff`` from a clean checkout with these changes has not been
-  run, and release 1.1 has not been made.
+* Release 1.1 (commit ``82318e4``, run pass-10) is not signed off.
 * Known weaknesses listed in ``function.rst``: two mutant survivors with
   written equivalence arguments (a chunker count bit and a walker clear that
   a legal reset always repeats), and the OP product rate, 0.15 products a

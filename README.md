@@ -7,101 +7,76 @@ inner-product, outer-product or Gustavson dataflow, stationary on either
 operand. It is hardened as one flat ASAP7 macro, `lazarette_spmm`, at 1.0 GHz
 with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 
-![Final layout of run pass-8: macros, the units' cells by colour, and the pin edges](runs/layout_overview.png)
+![Final layout of run pass-10: macros, the units' cells by colour, and the pin edges](runs/layout_overview.png)
 
-The design is **not signed off**. The latest routed run, pass-8, took the
-clock tree of commit `272e598` (leaf buffers at their registers, gate climb)
-through the flow of commit `bc79fae` from global route on (repair after
-global route with a slew margin, setup in `func`, a second setup and hold
-pass). Its full sign-off run ends **SIGNOFF FAIL** with 25 groups passing:
-hold and clock-pin slew are met (`clocks` failed only on its pending row for
-clock-pin slew, under which nothing fails any more; the row is now removed),
-and setup (-4.4 ps on 2 endpoints) and slew (11 pins) stay open. Release 1.0
-is commit `58e45f3` (run pass-6), not signed off; release 1.1 has not been
-made.
+The design is **not signed off**. Run pass-10 is `make signoff` on a clean
+checkout of commit `82318e4` with an empty `build/`; its full sign-off run
+ends **SIGNOFF OPEN** (26 groups pass; setup and slew open), and its own
+checks pass except final-checks (utilization). Release 1.1 is commit `82318e4`, built by
+pass-10: `signoff run --release` ends SIGNOFF FAIL on the same two groups (section Release).
 
 ## Targets and results
 
-Each figure names its run: pass-8 (`runs/eighth_pass.rst`, RTL `7ad6ca3`,
-the tree stage of commit `272e598` on pass-6's placement, flow of commit
-`bc79fae` from global route on) and place-8b (`runs/placement.rst`).
-Sign-off figures come from `signoff run` with every group and `--record`
-(`runs/signoff.csv`, from pass-8).
+Figures come from run pass-10 (commit `82318e4`, RTL `7ad6ca3`,
+`runs/ninth_pass.rst`) unless the row names another run; sign-off figures
+from its full `signoff run` with `--record` (`runs/signoff.csv`).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 at 6 lanes) | pass-8 sign-off `bench` |
-| OP merge at the root (`bench_merge_elements_per_cycle`) | >= 0.95 | 1.00 | pass-8 sign-off `bench` |
-| IP latency (`bench_ip_latency_cycles`) | <= 22 | 19 | pass-8 sign-off `bench` |
-| Gust products per lane a cycle, overlapping fibers | >= 0.95 (own goal) | 0.97 (5.81 at 6 lanes) | pass-8 sign-off `bench` |
-| Streaming through the cache | about 0.5 lines a cycle | 0.46 | pass-8 sign-off `bench` |
-| Bench, coverage, mutants | pass | PASS all three; two mutant survivors argued equivalent (`runs/function.rst`, section 5) | pass-8 sign-off |
-| Lane count | 6 to 12, nearest 52,000 cells | 6 (sign-off `size` PASS) | `runs/sizing.rst`, pass-8 sign-off |
-| Placed setup slack at SS, 5% OCV, 30 ps uncertainty | -50 ps or better | -46.6 ps | place-8b |
-| Utilization | 46% | 46.1% after placement; **49.7% on the final database (open, own check)** | place-8b, pass-8 `make final-checks` |
-| Outline | about 2:1, long side east-west; die at most 64,822 um2 | die 357.3 x 181.4 um (64,822 um2) | place-8b |
-| SLVT share | at most 28% of cells | 7.1% | pass-8 `make final-checks` |
-| Detailed route | no violation | 0 after 7 passes (1 h 24 min at 14 threads, 48.2 GB peak); sign-off `routing` PASS, 1,181,336 um of wire, none above M7 | pass-8 |
-| Setup at SS, extracted | met | **-4.4 ps, 2 endpoints (open)** | pass-8 sign-off `slack` |
-| Hold at SS, TT, FF, extracted, both modes | met | +9.2, +7.2, +2.3 ps (met) | pass-8 sign-off `slack` |
-| Slew and capacitance | Liberty's and the SDC's | **387 ps against 320 on 11 pins at SS (4 at TT, 3 at FF); no capacitance miss (open)** | pass-8 sign-off `electrical` |
-| Port registers from the mean clock arrival | within 50 ps | PASS; own report: 43.5, 37.3, 34.3 ps at SS, TT, FF | pass-8 sign-off `clocks`, `make final-checks` |
-| Clock-pin slew at TT | at most 60 ps | 53.3 ps (met) | pass-8 sign-off `clocks` |
-| Static IR drop per rail | within 3% | 1.85% (11.6 mV) on the worse rail, over the M9 pins; power 111.1 mW at SS | pass-8 sign-off `ir`, `power` |
-| DRC (kit deck) and LVS | clean | PASS both | pass-8 sign-off |
-| Scan chains on the final netlist | 16, near-equal | SCAN PASS | pass-8 `make scan-sim` |
-| Control outputs known after reset | none unknown | XPROP PASS | pass-8 `make xprop-sim` |
-| Hand-off views read back | agree with the database | `make views` PASS | pass-8 `make views` |
+| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 at 6 lanes) | pass-10 sign-off `bench`, `82318e4` |
+| OP merge at the root | >= 0.95 | 1.00 | pass-10 sign-off `bench`, `82318e4` |
+| IP latency | <= 22 cycles | 19 | pass-10 sign-off `bench`, `82318e4` |
+| Gust products per lane a cycle (own goal) | >= 0.95 | 0.97 | pass-10 sign-off `bench`, `82318e4` |
+| Bench, coverage, mutants | pass | PASS; two mutant survivors argued equivalent (`runs/function.rst`) | pass-10 sign-off, `82318e4` |
+| Lane count | 6 to 12, nearest 52,000 cells | 6 (`size` PASS) | pass-10 sign-off, `82318e4` |
+| Placed setup at SS | -50 ps or better | -46.6 ps | pass-10 placement, `82318e4` |
+| Outline | about 2:1, at most 64,822 um2 | 357.3 x 181.4 um (64,822 um2) | pass-10, `82318e4` |
+| Utilization | 46 +- 2% | **49.7% on the final database (open, own check)** | pass-10 `final-checks`, `82318e4` |
+| SLVT share | at most 28% | 7.1% | pass-10 `final-checks`, `82318e4` |
+| Detailed route | no violation | 0 after 6 passes, 1 h 16 min at 14 threads, 48.9 GB; 1,181,182 um | pass-10, `82318e4` |
+| Setup at SS, extracted | met | **-5.5 ps on 13 endpoints (open)** | pass-10 sign-off `slack`, `82318e4` |
+| Hold at SS, TT, FF, both modes | met | +8.8, +6.8, +1.9 ps (met) | pass-10 sign-off `slack`, `82318e4` |
+| Slew and capacitance | Liberty's and the SDC's | **378.4 ps against 320 on 3 clock-trunk pins at each corner (open)**; no capacitance miss | pass-10 sign-off `electrical`, `82318e4` |
+| Port registers from the mean clock arrival | within 50 ps | 39.1, 33.9, 31.2 ps at SS, TT, FF | pass-10 sign-off `clocks`, `82318e4` |
+| Clock-pin slew at TT | at most 60 ps | 53.4 ps (met) | pass-10 sign-off `clocks`, `82318e4` |
+| Static IR drop | within 3% | 1.85% (VDD), 1.68% (VSS); power 111.1 mW at SS | pass-10 sign-off `ir`, `power`, `82318e4` |
+| DRC and LVS | clean | PASS both | pass-10 sign-off, `82318e4` |
+| Scan chains, control outputs after reset, views | pass | SCAN PASS, XPROP PASS, `make views` PASS | pass-10 own checks, `82318e4` |
 
 ## Closed
 
-The specification, datasheets and review table; the reference model and
-cases; the full-size RTL (frozen at `7ad6ca3`) and its self-checking bench
-with coverage and mutants; constraints for `func` and `shift`; floorplan,
-pins, power grid and scan; the flow to a routed GDS with no router
-violation; the balanced clock tree with the gate split and clock layers,
-whose leaf buffers now stand at their registers and meet the clock-pin slew
-limit (pass-8); repair after global route, which meets sign-off's hold at
-every corner (pass-7, pass-8); the hand-off views with their read-back;
-`make signoff` as one target; CI (rehearsal on a clean clone with an empty
-HOME: 17 min on commit `74c2ef5`). The full list, with the run of each
-item, is in `runs/status.rst`.
+Specification, datasheets, reference model, RTL (frozen at `7ad6ca3`) and
+its bench; constraints for `func` and `shift`; floorplan, pins, grid and
+scan; the flow to a routed GDS with no router violation; the clock tree,
+which meets clock-pin slew and port-register skew; repair after global
+route, which meets hold at every corner in both modes; the views with their
+read-back; `make signoff` from a clean checkout; CI (rehearsal of `.ci/run` on a clean
+clone with an empty HOME at commit `881f6ea`: exit 0, 1,249 s; the later
+commits change the global route's script, which CI does not run, and
+records). Full list with runs:
+`runs/status.rst`.
 
 ## Open
 
-* Setup -4.4 ps on 2 endpoints and slew on 11 pins (pass-8): the ECO on the
-  routed database would repair both. Its detailed route reported over 2
-  million violations in its first pass, on a database whose wires the
-  repair session's extraction had rewritten. With the extraction in a
-  session of its own (commit `74c2ef5`), trial eco-10 on pass-8 counted
-  1,011 violations where eco-9 had 2.1 million; the stage stays out of the
-  path to GDS until its route has ended clean in a full run
-  (`runs/eighth_pass.rst`, section 3).
-* The routed tree's late tail and utilization: on the tree of commit
-  `272e598` the latest register came 152.7 ps after the mean at SS (pass-7:
-  95.9), the hold repair after global route needed 3,150 cells (pass-7:
-  about 600), and utilization is 49.7% against 46 +- 2; the leaf split and
-  the reworked repair are not yet separated as causes, and the gate climb is
-  not the main one (trial grt-9, `runs/eighth_pass.rst`, sections 5, 7, 9).
-* `make signoff` from a clean checkout with the fixes, and release 1.1.
-* Detailed routing needs about 49 GB on this 47 GB machine (swap files).
-
-Each sign-off miss stands in `signoff/pending` with its figure and cause;
-`runs/status.rst` gives the full list and the known weaknesses.
+* Setup -5.5 ps on 13 endpoints at SS (clock skew of two gates in series
+  against the worst path) and slew on 3 clock-trunk pins (a trunk net that
+  the global router left below the clock layers): `signoff/pending`,
+  `runs/ninth_pass.rst` section 7.
+* Utilization 49.7% against 46 +- 2: the hold cells of the tree of commit
+  `272e598` (trial grt-10, `runs/ninth_pass.rst` section 2).
+* The ECO on the routed database is not in the path to GDS; its detailed
+  route has not been run to its end.
+* Detailed routing needs about 49 GB: this 47 GB machine routes with swap
+  files added by hand.
 
 ## Release
 
-Release 1.0 is commit `58e45f3`, built by run pass-6 (`make signoff` on a
-clean clone with an empty `build/`). It is **not signed off**: its sign-off
-run ends SIGNOFF OPEN, and `signoff run --release` on the same build ends
-**SIGNOFF FAIL** (exit 1; 26 groups pass; `slack`, `clocks` and
-`electrical` fail). Its misses: setup -15.5 ps at SS, hold -19.6/-27.1/-36.9
-ps at SS/TT/FF, slew 373 ps against 320 on 77 pins, clock-pin slew 135 ps
-against 60 on 16 pins at TT, utilization 49.1% (`runs/sixth_pass.rst`).
-Release 1.1 has not been made: it waits for a tree without the late tail
-(its cause separated, repeaters on the trunk's long nets), for the ECO in
-the path to GDS and for the setup and slew misses to close, then `make
-signoff` from a clean checkout.
+Release 1.0 is commit `58e45f3` (run pass-6), not signed off. Release 1.1
+is commit `82318e4`, built by run pass-10 (`make signoff` on a clean
+checkout with an empty `build/`, views included); it is **not signed off**:
+its sign-off run ends SIGNOFF OPEN and `signoff run --release` on the same
+build ends **SIGNOFF FAIL** (exit 1; 27 groups pass; `slack` and
+`electrical` fail), `runs/ninth_pass.rst` section 8.
 
 ## Use
 
