@@ -31,7 +31,16 @@ pass. Sections 2 to 12 give the rules that the specification, the
 constraints and the pin and grid scripts fix, and the few measured figures
 among them name their run.
 
-This datasheet stays on release 1.0 (run pass-6) until release 1.1. The
+Release 1.1 is commit ``82318e4``, built by run pass-10 (run record *Runs
+pass-9 and pass-10: the last repairs at global route, and release 1.1*,
+sections 7 and 8), and is not signed off either: setup at SS misses by 5.5
+ps and the slew limit on 3 clock-trunk pins; hold, clock-pin slew and the
+port registers are met (port registers within 39.1, 33.9 and 31.2 ps of the
+mean at SS, TT and FF; registers' mean clock arrival 483.4 ps at SS; power
+111.1 mW at SS; IR drop 1.85% on ``VDD`` and 1.68% on ``VSS``). The views
+of pass-10 were built and read back (``make views`` PASS). The tables of
+this datasheet, section 13 included, have not yet been rewritten from
+pass-10 and still give pass-6's figures. This datasheet stays on release 1.0 (run pass-6) in its tables. The
 later run pass-7 (run record *Run pass-7: the routed ECO and hold after
 global route; the tree's leaves*, section 6) kept pass-6's tree, so its
 clock insertion delay and port registers match pass-6's within a few ps
