@@ -51,9 +51,7 @@ scan; the flow to a routed GDS with no router violation; the clock tree,
 which meets clock-pin slew and port-register skew; repair after global
 route, which meets hold at every corner in both modes; the views with their
 read-back; `make signoff` from a clean checkout; CI (rehearsal of `.ci/run` on a clean
-clone with an empty HOME at commit `881f6ea`: exit 0, 1,249 s; the later
-commits change the global route's script, which CI does not run, and
-records). Full list with runs:
+clone with an empty HOME at commit `d148c3b`: exit 0, 1,046 s). Full list with runs:
 `runs/status.rst`.
 
 ## Open
