@@ -49,7 +49,7 @@ define eco_stage
 	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb $(ECO_DIR)/5_4_eco_access.txt $(ECO_DIR)/5_4_eco_before.spef
 	$(call eco_session,eco_rc,5_4_eco_rc,$(ECO_INPUT))
 	$(call eco_session,eco,5_4_eco_repair,$(ECO_INPUT))
-	$(CHECK_MEMORY) $(ECO_MEMORY_GB) "ECO detailed route"
+	if [ -s $(ECO_DIR)/5_4_eco_nets.txt ]; then $(CHECK_MEMORY) $(ECO_MEMORY_GB) "ECO detailed route"; fi
 	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
 	  if ( $(call eco_session,eco_route,5_4_eco_route,$(ECO_DIR)/5_4_eco_grt.odb) ); then break; fi; \
 	  grep -q 'eco: pin without access' $(ECO_LOGS)/5_4_eco_route.log || exit 1; \
@@ -65,13 +65,11 @@ eco: $(ECO_ODB)
 $(ECO_ODB): $(ECO_INPUT) $(FLOW_STAMPS)/eco.hash
 	$(eco_stage)
 
-# The ECO is in the path to GDS only with ECO_IN_PATH = 1: its detailed
-# route has not yet run to its end. Its first pass reported over 2 million
-# violations in pass-7 and trial eco-9, on a database whose wires the repair
-# session's extraction had rewritten (runs/eighth_pass.rst, section 3); the
-# extraction now has a session of its own. By default 5_route.odb is the detailed route's database with fill.
-# With 1, it is the ECO's, routed and filled, with the route's SDC.
-ECO_IN_PATH ?= 0
+# The ECO is in the path to GDS: 5_route.odb is the ECO's database, with
+# fill, and the route's SDC. Its repair keeps every footprint (flow/eco.tcl),
+# so its route session runs the router only where a net changed. With
+# ECO_IN_PATH = 0, 5_route.odb is the detailed route's database with fill.
+ECO_IN_PATH ?= 1
 
 ifeq ($(ECO_IN_PATH),1)
 $(ROUTE_ODB): $(ECO_ODB)

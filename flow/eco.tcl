@@ -114,23 +114,26 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# As after the tree, hold repair may use the LVT HB delay cells.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-
-# Timing is repaired in the sign-off modes: the flow's mode leaves scan_en
-# free and also times paths from the scan_en port that neither mode times, on
-# which a hold repair at global route had not finished after 28 minutes
-# (grtrep-2 in runs/fifth_pass.rst). Setup is repaired in func (shift runs
-# at ten times the period), hold in func and then shift, with no setup margin
-# binding it, as after global route (flow/grt_post.tcl).
-repair_design_helper
+# The repair keeps every cell's footprint: setup is repaired by threshold-
+# voltage swaps only, which keep the cell's outline and pin shapes, so that no
+# wire is destroyed and the stage needs no detailed route (flow/eco_route.tcl
+# runs one only where a net changed). The full repair of trial eco-10 on
+# pass-8's routed database (design, setup and hold repair with the flow's
+# 20 and 15 ps margins) destroyed 345 wires, mostly for 323 hold cells on
+# endpoints that met hold without margin, and its route took 25 minutes and
+# 46 GB for the first of its passes and was never run to its end. Of its
+# 98 setup resizes, 91 were threshold-voltage swaps, and with them the
+# repair reached +20.1 ps at its estimate from -4.4 ps (runs/eighth_pass.rst,
+# section 9). Setup is repaired in func (shift runs at ten times the period)
+# with the flow's margin. Hold, slew and capacitance are not repaired here:
+# they need new cells, and with them new wires; the route session's table
+# gives their figures after the swaps, and sign-off judges them.
+set ::env(SETUP_MOVE_SEQUENCE) vt_swap
+foreach skip {SKIP_PIN_SWAP SKIP_GATE_CLONING SKIP_BUFFER_REMOVAL SKIP_LAST_GASP} {
+  set ::env($skip) 1
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
-set ::env(SETUP_SLACK_MARGIN) 0
-foreach scan_en_value {0 1} {
-  set_case_analysis $scan_en_value [get_ports scan_en]
-  repair_timing_helper -hold
-}
 unset_case_analysis [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

@@ -52,25 +52,37 @@ if {[file exists $access_file]} {
 # route with the guides of kept nets cleared left violations next to them
 # that no later pass could repair, and with the guides kept it ended clean
 # (runs/eighth_pass.rst, section 3).
-set start [clock seconds]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {[regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin_name]} {
-    set channel [open $access_file a]
-    puts $channel $pin_name
-    close $channel
-    puts "eco: pin without access $pin_name"
-  }
-  error $message
-}
-puts "eco: detailed route [expr {[clock seconds] - $start}] s"
-
-# A clean route leaves an empty report, so a missing one is a failure.
-if {![file exists $drc_report]} {
-  error "eco: detailed route wrote no violation report"
-}
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+#
+# A repair that changed no net (threshold-voltage swaps only, flow/eco.tcl)
+# leaves every wire valid, and the router is not run: its table row then
+# reads "not run", and the check that every net is routed still stands.
+set channel [open $eco_dir/5_4_eco_nets.txt]
+set touched [llength [regexp -all -inline -line {^\S+$} [read $channel]]]
 close $channel
+if {$touched == 0 && ![file exists $access_file]} {
+  puts "eco: no net changed, detailed route not run"
+  set violations "not run"
+} else {
+  set start [clock seconds]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {[regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin_name]} {
+      set channel [open $access_file a]
+      puts $channel $pin_name
+      close $channel
+      puts "eco: pin without access $pin_name"
+    }
+    error $message
+  }
+  puts "eco: detailed route [expr {[clock seconds] - $start}] s, $touched nets changed"
+
+  # A clean route leaves an empty report, so a missing one is a failure.
+  if {![file exists $drc_report]} {
+    error "eco: detailed route wrote no violation report"
+  }
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
 
 set unrouted [expr {![design_is_routed]}]
 set antennas [check_antennas -report_file $::env(ECO_REPORTS)/5_4_eco_antennas.log]
@@ -83,7 +95,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-if {$violations > 0 || $unrouted} {
+if {($violations ne "not run" && $violations > 0) || $unrouted} {
   error "eco: detailed route left $violations violations and unrouted nets ($unrouted), see $drc_report"
 }
 
@@ -113,7 +125,7 @@ dict for {key value} $before {
 dict for {key value} $changes {
   puts [format "%-28s %10s %10s %10s" $key "" $value ""]
 }
-puts [format "%-28s %10s %10d %10s" "route violations" "" $violations ""]
+puts [format "%-28s %10s %10s %10s" "route violations" "" $violations ""]
 puts [format "%-28s %10s %10d %10s" "unrouted nets" "" $unrouted ""]
 puts [format "%-28s %10s %10s %10s" "antenna violations" "" $antennas ""]
 puts "eco: wrote $::env(ECO_OUTPUT)"

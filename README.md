@@ -95,13 +95,13 @@ count redoes the flow from synthesis.
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place` | The flow stages, redone when their inputs' content changes |
-| `make cts`, `make global_route`, `make detailed_route`, `make route`, `make final` | Clock tree, global route, detailed route (after the memory check), fill (or, with `ECO_IN_PATH=1`, the ECO and its fill), and final report and GDS |
+| `make cts`, `make global_route`, `make detailed_route`, `make route`, `make final` | Clock tree, global route, detailed route (after the memory check), the ECO and fill (with `ECO_IN_PATH=0`, fill of the detailed route's database), and final report and GDS |
 | `make scan-sim`, `make xprop-sim` | Scan shift through every chain, and the four-state run after reset, on the final netlist (`tb/gate/README.rst`) |
 | `make clock-report`, `make hold-report`, `make check-floorplan` | Insertion delay and skew of the built tree at SS and FF; failing hold endpoints by kind at FF; the floorplan, SLVT, pin, macro and scan check of the placed database |
 | `make final-checks`, `make layout-image-overview` | The clock report at SS, TT and FF with the final parasitics and the floorplan check of the final database; the README picture |
 | `make views` | The hand-off views of the final database (GDS, abstract LEF, netlists, Liberty and SPEF at SS and FF, each mode's SDC, pin order) and their read-back; `make views-check-bad` plants a fault in each |
 | `make own-checks-bad` | Plants a fault for each of the project's own layout checks and passes only when every check fails |
-| `make eco` | The ECO stage on the routed database: extraction in a session of its own, repair with its parasitics, detailed route of the changed nets, fill; in the path to GDS only with `ECO_IN_PATH=1`, since its route has not yet run to its end |
+| `make eco` | The ECO stage on the routed database, in the path to GDS: extraction in a session of its own, setup repair by threshold-voltage swaps with its parasitics (footprints kept, so no wire changes), detailed route only where a net changed, fill |
 | `make signoff` | The flow to GDS, then the project's own checks and views beside the whole sign-off run with `--record`; a failing own check does not stop the sign-off run, and make fails if either failed |
 
 `build/` holds every result and may be a link to a cache folder. The
