@@ -55,6 +55,8 @@ eco-10    7ad6ca3 6       ECO route trial  -4.4     -           +2.3  -        -
 grt-10    7ad6ca3 6       global route     -234.0   -           -     0        -    21,503    ``ninth_pass.rst``
 pass-9    7ad6ca3 6       GDS, sign-off    lost     lost        lost  0        0    21,761    ``ninth_pass.rst``
 pass-10   7ad6ca3 6       GDS, sign-off    -5.5     -37         +1.9  0        0    21,761    ``ninth_pass.rst``
+grt-11    7ad6ca3 6       global route     -        -           -     0        -    -         ``tenth_pass.rst``
+pass-11   7ad6ca3 6       in progress      -        -           -     0        -    -         ``tenth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit

@@ -67,7 +67,17 @@ hold +8.8, +6.8, +1.9 ps at SS, TT, FF (met); utilization 49.7%. Release
 ``slack`` and ``electrical``. Trial grt-10 names the tree of commit
 ``272e598`` as the cause of the hold growth. The ECO was not run in this
 round. The items below keep pass-8's wording where pass-10 did not change
-them:
+them.
+
+Since pass-10 (``tenth_pass.rst``): commit ``8e784cd`` puts the ECO in the
+path to GDS with setup repair by threshold-voltage swaps only, so that no
+wire changes and its route session runs the router only where a net
+changed; run pass-11 (``make signoff`` on a clean checkout of that commit)
+is in progress and has given no ECO or sign-off figure yet. Trial grt-11
+found the slew miss in the first global route: the trunk net of
+``clkbuf_2_1_0_clk`` gets 182 um of M2 to M4 below the cache banks despite
+its clock range of M5 to M7, while the other level-2 trunk nets stay on M5
+and M6; the cause in the router is not found.
 
 The open items, in the order of the work, with the figures of run pass-8
 (``eighth_pass.rst``) unless another run is named:

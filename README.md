@@ -57,13 +57,17 @@ clone with an empty HOME at commit `d148c3b`: exit 0, 1,046 s). Full list with r
 ## Open
 
 * Setup -5.5 ps on 13 endpoints at SS (clock skew of two gates in series
-  against the worst path) and slew on 3 clock-trunk pins (a trunk net that
-  the global router left below the clock layers): `signoff/pending`,
-  `runs/ninth_pass.rst` section 7.
+  against the worst path): `signoff/pending`, `runs/ninth_pass.rst`
+  section 7. The ECO is now in the path to GDS with threshold-voltage swaps
+  only (commit `8e784cd`); it has not yet run on a routed database (run
+  pass-11 in progress, `runs/tenth_pass.rst`).
+* Slew on 3 clock-trunk pins: the first global route, before any repair,
+  puts 182 um of the trunk net `clknet_2_1_0_clk` on M2 to M4 despite its
+  clock range of M5 to M7, while the other level-2 trunk nets stay on M5
+  and M6 (trial grt-11, `runs/tenth_pass.rst` section 2); the cause in the
+  router is not found.
 * Utilization 49.7% against 46 +- 2: the hold cells of the tree of commit
   `272e598` (trial grt-10, `runs/ninth_pass.rst` section 2).
-* The ECO on the routed database is not in the path to GDS; its detailed
-  route has not been run to its end.
 * Detailed routing needs about 49 GB: this 47 GB machine routes with swap
   files added by hand.
 
