@@ -32,6 +32,14 @@ every footprint:
 * the route session runs the detailed router only where a net changed, and
   the memory check before it only then.
 
+Trial eco-11 ran that repair, with the stage's settings (setup margin
+20 ps, ``TNS_END_PERCENT`` 50, ``func``), in a scratch session on pass-11's
+tree-stage database with placement parasitics, since no routed database was
+at hand: the worst setup slack at the estimate went from -30.3 to +10.0 ps
+in 241 s, with 938 cells swapped to another threshold voltage, no cell
+added, and no cell that changed width or place. It shows that the repair
+takes only footprint-keeping moves; its slack is not a routed figure.
+
 2 Trial grt-11: the trunk net's global route
 ============================================
 
