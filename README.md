@@ -51,7 +51,7 @@ scan; the flow to a routed GDS with no router violation; the clock tree,
 which meets clock-pin slew and port-register skew; repair after global
 route, which meets hold at every corner in both modes; the views with their
 read-back; `make signoff` from a clean checkout; CI (rehearsal of `.ci/run` on a clean
-clone with an empty HOME at commit `d148c3b`: exit 0, 1,046 s). Full list with runs:
+clone with an empty HOME at commit `8e784cd`: exit 0, 1,911 s; later commits change records only). Full list with runs:
 `runs/status.rst`.
 
 ## Open
