@@ -109,15 +109,20 @@ synthesis to detailed placement about 11 min      about 20 min
 tree stage                      26 min            58 min (3.6 GB)
 global route: pin access        401 s             862 s
 global route: first route       379 s             1,024 s
+global route stage in all       66 min            2 h 45 min (5.1 GB)
 =============================== ================= =================
 
 The global route's first route ran beside trial grt-11 (4 threads, then
-6). Its figures repeat pass-10's: the worst clock-net load slew at the
-global route is 474.7 ps on ``clknet_2_1_0_clk``, and setup after the
-first setup repair is +7.44 ps in ``func`` at the estimate, with 0 total
-negative slack. The rest of the run (global route repairs, detailed route,
-ECO, fill, final report, GDS and sign-off) had not ended when this record
-was written; its figures are added when they are read.
+6), and its repairs beside trials eco-11 and a CI rehearsal (2 jobs); the
+repairs are mostly single-threaded, so these took cores that the stage did
+not use. Its figures repeat pass-10's: the worst clock-net load slew is
+474.7 ps on ``clknet_2_1_0_clk`` before and after the repairs; setup in
+``func`` at the estimate is +7.44 ps after the first setup repair, -36.52
+ps after the hold repair and -0.85 ps (-2.39 ps in all) at the stage's end,
+with 3 pins over the slew limit and none over the capacitance limit. The
+detailed route started at 21:42 UTC at 14 threads. The rest of the run
+(detailed route, ECO, fill, final report, GDS and sign-off) had not ended
+when this record was written; its figures are added when they are read.
 
 4 What follows
 ==============
