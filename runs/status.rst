@@ -73,7 +73,8 @@ Since pass-10 (``tenth_pass.rst``): commit ``8e784cd`` puts the ECO in the
 path to GDS with setup repair by threshold-voltage swaps only, so that no
 wire changes and its route session runs the router only where a net
 changed; run pass-11 (``make signoff`` on a clean checkout of that commit)
-is in progress and has given no ECO or sign-off figure yet. Trial grt-11
+repeated pass-10 to the end of its global route and was stopped by the
+session's end in its detailed route, with no ECO or sign-off figure. Trial grt-11
 found the slew miss in the first global route: the trunk net of
 ``clkbuf_2_1_0_clk`` gets 182 um of M2 to M4 below the cache banks despite
 its clock range of M5 to M7, while the other level-2 trunk nets stay on M5

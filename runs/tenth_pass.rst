@@ -120,14 +120,19 @@ not use. Its figures repeat pass-10's: the worst clock-net load slew is
 ``func`` at the estimate is +7.44 ps after the first setup repair, -36.52
 ps after the hold repair and -0.85 ps (-2.39 ps in all) at the stage's end,
 with 3 pins over the slew limit and none over the capacitance limit. The
-detailed route started at 21:42 UTC at 14 threads. The rest of the run
-(detailed route, ECO, fill, final report, GDS and sign-off) had not ended
-when this record was written; its figures are added when they are read.
+detailed route started at 21:42 UTC at 14 threads. Its first pass took
+42 min 22 s and ended with 53,653 violations, as pass-10's did, at a peak
+of 47.7 GB; the second pass was at 20% after 9 minutes when this record
+was written. The session's end stops the run there: the detailed route,
+the ECO, fill, final report, GDS and sign-off of pass-11 have not run, and
+the global route's database stays in the build cache, from which the next
+run can start at the detailed route.
 
 4 What follows
 ==============
 
-* Pass-11 to its end: the ECO's table (setup, hold and slew with extracted
+* Pass-11 from its global route's database to its end (about 2 hours of
+  detailed route on this machine, then the ECO): the ECO's table (setup, hold and slew with extracted
   parasitics before and after the swaps, cells swapped, nets changed), its
   time and memory, and sign-off's figures on the database after it.
 * The trunk net ``clknet_2_1_0_clk`` (section 2): a route of the clock nets

@@ -60,7 +60,7 @@ clone with an empty HOME at commit `8e784cd`: exit 0, 1,911 s; later commits cha
   against the worst path): `signoff/pending`, `runs/ninth_pass.rst`
   section 7. The ECO is now in the path to GDS with threshold-voltage swaps
   only (commit `8e784cd`); it has not yet run on a routed database (run
-  pass-11 in progress, `runs/tenth_pass.rst`).
+  pass-11 was stopped in its detailed route, `runs/tenth_pass.rst`).
 * Slew on 3 clock-trunk pins: the first global route, before any repair,
   puts 182 um of the trunk net `clknet_2_1_0_clk` on M2 to M4 despite its
   clock range of M5 to M7, while the other level-2 trunk nets stay on M5
