@@ -37,8 +37,11 @@ eco_session = $(ORFS_MAKE_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_N
   && grep -q '^eco: wrote ' $(ECO_LOGS)/$(2).log
 
 # The route session runs again, up to ECO_ROUTE_TRIES in all, only while it
-# stops on a pin without an access point (DRT-1231, flow/eco_route.tcl).
+# stops on a pin without an access point (DRT-1231, flow/eco_route.tcl). The
+# pins come from the router's error lines in the session's log, since the
+# error that reaches the script names none.
 ECO_ROUTE_TRIES ?= 4
+ECO_ACCESS_PINS = sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p'
 
 # Extraction in one session, repair, placement and global route in a second,
 # detailed route and fill in a third, so that a failed route can be run again from the first's
@@ -46,13 +49,17 @@ ECO_ROUTE_TRIES ?= 4
 # one that stops early without an error still fails.
 define eco_stage
 	@mkdir -p $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
-	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb $(ECO_DIR)/5_4_eco_access.txt $(ECO_DIR)/5_4_eco_before.spef
+	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb $(ECO_DIR)/5_4_eco_access.txt $(ECO_DIR)/5_4_eco_access.new \
+	  $(ECO_DIR)/5_4_eco_before.spef
 	$(call eco_session,eco_rc,5_4_eco_rc,$(ECO_INPUT))
 	$(call eco_session,eco,5_4_eco_repair,$(ECO_INPUT))
 	if [ -s $(ECO_DIR)/5_4_eco_nets.txt ]; then $(CHECK_MEMORY) $(ECO_MEMORY_GB) "ECO detailed route"; fi
 	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
 	  if ( $(call eco_session,eco_route,5_4_eco_route,$(ECO_DIR)/5_4_eco_grt.odb) ); then break; fi; \
-	  grep -q 'eco: pin without access' $(ECO_LOGS)/5_4_eco_route.log || exit 1; \
+	  $(ECO_ACCESS_PINS) $(ECO_LOGS)/5_4_eco_route.log > $(ECO_DIR)/5_4_eco_access.new; \
+	  [ -s $(ECO_DIR)/5_4_eco_access.new ] || exit 1; \
+	  sed 's/^/eco: pin without access /' $(ECO_DIR)/5_4_eco_access.new; \
+	  cat $(ECO_DIR)/5_4_eco_access.new >> $(ECO_DIR)/5_4_eco_access.txt; \
 	  [ $$try -lt $(ECO_ROUTE_TRIES) ] || exit 1; \
 	  cp $(ECO_LOGS)/5_4_eco_route.log $(ECO_LOGS)/5_4_eco_route_try$$try.log; \
 	done

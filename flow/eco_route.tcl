@@ -23,9 +23,9 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 # The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the ECO did not touch. The pin is then written to a file, the
-# stage runs this session again (flow/eco.mk), and each such pin's net loses
-# its wire too and is routed anew.
+# net that the ECO did not touch. The stage then writes the pins that the
+# log names to a file and runs this session again (flow/eco.mk), and each
+# such pin's net loses its wire too and is routed anew.
 set access_file $eco_dir/5_4_eco_access.txt
 if {[file exists $access_file]} {
   set channel [open $access_file]
@@ -64,13 +64,10 @@ if {$touched == 0 && ![file exists $access_file]} {
   set violations "not run"
 } else {
   set start [clock seconds]
+  # The error's message holds only its code (run pass-11: "DRT-1231"); the
+  # pin's name is in the log line before it, which flow/eco.mk reads.
   if {[catch {detailed_route {*}$route_args} message]} {
-    if {[regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin_name]} {
-      set channel [open $access_file a]
-      puts $channel $pin_name
-      close $channel
-      puts "eco: pin without access $pin_name"
-    }
+    puts "eco: detailed route stopped: $message"
     error $message
   }
   puts "eco: detailed route [expr {[clock seconds] - $start}] s, $touched nets changed"
