@@ -58,6 +58,7 @@ pass-10   7ad6ca3 6       GDS, sign-off    -5.5     -37         +1.9  0        0
 grt-11    7ad6ca3 6       global route     -        -           -     0        -    -         ``tenth_pass.rst``
 eco-11    7ad6ca3 6       clock tree       +10.0    -           -     -        -    -         ``tenth_pass.rst``
 pass-11   7ad6ca3 6       global route     -0.85    -2.4        -     0        -    -         ``tenth_pass.rst``
+grt-12    7ad6ca3 6       global route     -        -           -     0        -    -         ``tenth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
 The commit is that of the RTL. The flow of place-6a is that of commit

@@ -78,7 +78,17 @@ session's end in its detailed route, with no ECO or sign-off figure. Trial grt-1
 found the slew miss in the first global route: the trunk net of
 ``clkbuf_2_1_0_clk`` gets 182 um of M2 to M4 below the cache banks despite
 its clock range of M5 to M7, while the other level-2 trunk nets stay on M5
-and M6; the cause in the router is not found.
+and M6. The cause, read in the router's source, is its layer assignment,
+which lowers a net's minimum layer for the whole net once one edge has no
+free track in the range, whose only horizontal layer is M6; trial grt-12,
+with the M6 straps of VDD and VSS half a pitch apart, took the trunk's
+worst load slew at global route from 474.7 to 260.8 ps. Pass-11 was
+restarted at its detailed route in the next session: the route repeats
+pass-10's (0 violations, 2 h 38 min, 48.9 GB), and the ECO's repair took
+setup from -5.5 ps at the extraction to +4.6 ps at its estimate with 87
+threshold-voltage swaps; its route session first stopped on a pin without
+an access point that the stage failed to record (fixed in commit
+``d90060f``) and then ran again.
 
 The open items, in the order of the work, with the figures of run pass-8
 (``eighth_pass.rst``) unless another run is named:

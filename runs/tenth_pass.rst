@@ -85,12 +85,81 @@ The same session then disconnected and reconnected the driver's pin and ran
 ``global_route -start_incremental`` and ``-end_incremental``: the end took
 1 s and left the route and the slews unchanged, so that reconnection does
 not make the router route the net again, and a reroute of the net alone
-was not tried by another means. Why the layer assignment leaves this net's
-steps below the range is still not known. A fix must give this net a route
-on M5 to M7 before the repairs read it; the next things to try are a route
-of the clock nets on their own, ahead of the signal nets, and a tree whose
-level-2 buffer for this group does not stand below the banks, judged at
-global route by this table.
+was not tried by another means.
+
+The cause, from the router's source
+-----------------------------------
+
+The global router's layer assignment (OpenROAD's FastRoute, function
+``assignEdge``, read in the public source; the installed build carries no
+source) gives each edge of a net's two-dimensional route the cheapest layer
+of the net's range that has a free track on that edge. Where no layer of
+the range has one, and the two-dimensional route has no overflow (the case
+here: the final route has none), it lowers the net's minimum layer to the
+nearest layer below the range that has one, and keeps the lowered minimum
+for the rest of the net. From then on every edge of the net may take M2 to
+M4, and the assignment, whose cost counts vias, prefers the lower layers
+that the cell pins on M1 reach with fewer vias. In the range M5 to M7,
+M6 is the only horizontal layer, so one horizontal edge whose M6 tracks are
+all taken, by the grid's M6 strap pairs (0.288 um straps 0.096 um apart,
+0.672 um in all, against gcells 0.57 um high) or by signal wires, is enough
+to lower the whole net. That matches the route above: it leaves the driver
+on M3 and M4 and then runs in M2 and M3 steps, while its M5 and M6 pieces
+stand where those are the cheapest layers left. The edge at which the
+minimum was lowered was not identified; the router prints nothing when it
+does so. A reroute of the net in the same state meets the same edge, which
+agrees with the unchanged incremental route.
+
+Two fixes follow from this mechanism, to be judged at global route with
+the table above extended to every non-leaf clock net: M6 straps placed
+apart, VDD and VSS half a pitch from each other, so that no gcell row
+loses all its M6 tracks to the grid; or the trunk nets routed before the
+global route, since the router does not route a net that already has
+wires (same source; how the detailed router then treats such wires was
+not read). The first changes the floorplan's power grid and so the whole
+run; the second needs a router of its own for about ten nets. The clock
+range M4 to M7, which would give the trunk a second horizontal layer, was
+judged in trial grt-1 (``clock_tree.rst``, section 5): the router then kept
+the horizontal trunk runs on M4, round the banks that block it, as the
+assignment's preference for fewer vias predicts, and the late tail was
+40 ps longer than with M5 to M7.
+
+Trial grt-12: M6 straps apart
+-----------------------------
+
+Trial grt-12 read the same tree-stage database in a scratch session at 4
+threads, took up the power grid (``pdngen -ripup``) and built it again from
+a copy of ``flow/pdn.tcl`` whose only change is the M6 strap spacing, 2.412
+um in place of 0.096, so that VSS runs half a pitch (2.7 um) from VDD
+instead of beside it; then it ran ``flow/grt_pre.tcl``, pin access and the
+global route as in grt-11, and the global route's estimate. The placement
+is the tree stage's, made with the old grid. The rebuilt grid left 16 vias
+between M5 and M6 out (PDN-0110), all at y = 178.03 um over the SRAM grid
+at the top edge, against none in the floorplan stage's log.
+
+=================================== =============== ===============
+Figure (first global route)         grt-11          grt-12
+                                    (pass-11 grid)  (M6 straps apart)
+=================================== =============== ===============
+Worst trunk load slew (ps)          474.7           260.8
+``clknet_2_1_0_clk`` M2, M3, M4     59.9, 92.3,     37.1, 82.1,
+(um, guides)                        30.2            124.3
+Total wire (um)                     1,482,853       1,438,222
+M2, M3 usage                        40.4%, 35.8%    38.1%, 32.5%
+M6 usage                            17.5%           19.9%
+Overflow                            0               0
+=================================== =============== ===============
+
+The guide lengths are the long sides of the guide boxes of ``write_guides``
+(so longer than the router's own figures). With the straps apart the trunk
+net's worst load slew falls to 260.8 ps, under the limit of 320, and no
+other load of the 2,973 clock nets that the probe read is over 200 ps; the
+total wire falls by 3% and the use of M2 and M3 falls, as signal wires move
+up to M6. The trunk net still has wire below
+M5, mostly on M4: the straps apart make its minimum layer drop less costly
+but do not stop it, since M6 tracks can still run out on an edge. The fix
+changes the floorplan's grid, so it takes a whole run; static IR drop with
+the new grid has not been computed.
 
 3 Pass-11: how it ran
 =====================
@@ -127,6 +196,29 @@ was written. The session's end stops the run there: the detailed route,
 the ECO, fill, final report, GDS and sign-off of pass-11 have not run, and
 the global route's database stays in the build cache, from which the next
 run can start at the detailed route.
+
+The next session restarted pass-11 there (``make route`` in the same
+clone, 23:20 UTC, the machine to itself), with the detailed route's input
+unchanged. The detailed route took 2 h 38 min at 14 threads (pass-10: 1 h
+16 min; about 25 GB of the swap files were in use in its first two
+passes), with the same passes as pass-10's (53,653, 7,562, 5,372, 270, 32
+and 0 violations), 1,181,182 um of wire and 1,679,953 vias, at a peak of
+48.9 GB: the route repeats pass-10's.
+
+The ECO then ran on it. Extraction took 3 minutes, the repair 8 (105 s of
+it in ``repair_timing``): at the extraction, setup in ``func`` at SS was
+-5.5 ps, and the threshold-voltage swaps of 87 cells took it to +4.6 ps at
+the repair's estimate, short of the 20 ps margin (RSZ-0062), with the
+worst endpoint ``u_stationary.u_chunker.fiber_index[15]``. Twelve of the 87 swaps changed a cell's pin
+shapes (the variants of a few cells are drawn differently), so 24 nets
+were marked for the router and no wire was destroyed. The route session's
+router stopped about 6 minutes into its first pass with DRT-1231 on the
+pin ``SE`` of ``u_distribution.g_lane[1].buffer_data[1][98]`` (a flop on
+an untouched net), as the stage foresees; but the error reached the script
+as its code alone, so the stage recorded no pin and stopped after its
+first try. Commit ``d90060f`` reads the pin from the router's log line
+instead (checked on this log, and on a log without the error, which gives
+none), and the ECO stage ran again from its start with it.
 
 4 What follows
 ==============

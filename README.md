@@ -51,21 +51,26 @@ scan; the flow to a routed GDS with no router violation; the clock tree,
 which meets clock-pin slew and port-register skew; repair after global
 route, which meets hold at every corner in both modes; the views with their
 read-back; `make signoff` from a clean checkout; CI (rehearsal of `.ci/run` on a clean
-clone with an empty HOME at commit `8e784cd`: exit 0, 1,911 s; later commits change records only). Full list with runs:
+clone with an empty HOME at commit `d90060f`: exit 0, 2,416 s; later commits change records only). Full list with runs:
 `runs/status.rst`.
 
 ## Open
 
 * Setup -5.5 ps on 13 endpoints at SS (clock skew of two gates in series
   against the worst path): `signoff/pending`, `runs/ninth_pass.rst`
-  section 7. The ECO is now in the path to GDS with threshold-voltage swaps
-  only (commit `8e784cd`); it has not yet run on a routed database (run
-  pass-11 was stopped in its detailed route, `runs/tenth_pass.rst`).
-* Slew on 3 clock-trunk pins: the first global route, before any repair,
-  puts 182 um of the trunk net `clknet_2_1_0_clk` on M2 to M4 despite its
-  clock range of M5 to M7, while the other level-2 trunk nets stay on M5
-  and M6 (trial grt-11, `runs/tenth_pass.rst` section 2); the cause in the
-  router is not found.
+  section 7. The ECO in the path to GDS (threshold-voltage swaps only) ran
+  on a routed database for the first time in run pass-11: 87 swaps took the
+  worst setup slack from -5.5 ps at the extraction to +4.6 ps at its
+  estimate (short of its 20 ps margin); 12 swaps changed pin shapes, so its
+  router runs on 24 nets (`runs/tenth_pass.rst` section 3). No sign-off
+  figure of that database exists yet.
+* Slew on 3 clock-trunk pins: the global router's layer assignment lowers a
+  net's minimum layer for the whole net once one edge has no free track in
+  the clock range M5 to M7, whose only horizontal layer is M6, and the
+  grid's M6 strap pairs can take every M6 track of a gcell row. Trial grt-12, with VDD and
+  VSS M6 straps half a pitch apart, took the trunk's worst load slew at
+  global route from 474.7 to 260.8 ps (`runs/tenth_pass.rst` section 2);
+  the grid change needs a whole run and is not in the flow yet.
 * Utilization 49.7% against 46 +- 2: the hold cells of the tree of commit
   `272e598` (trial grt-10, `runs/ninth_pass.rst` section 2).
 * Detailed routing needs about 49 GB: this 47 GB machine routes with swap
