@@ -220,14 +220,44 @@ first try. Commit ``d90060f`` reads the pin from the router's log line
 instead (checked on this log, and on a log without the error, which gives
 none), and the ECO stage ran again from its start with it.
 
+The second run of the stage repeated the extraction and the repair (same
+87 swaps), stopped again on the same pin in its first route session (26
+minutes with pin access), destroyed that net's wire and ran the route
+session a second time. Its router's first pass took 40 minutes at 14
+threads and a peak of 47.7 GB, as much as a full route's first pass, and
+ended with 1,866 violations on M1 to M5:
+
+=============== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Violation       M1     M2     V2     M3     V3     M4     V4     M5     V5
+=============== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Cut spacing     0      0      0      0      31     0      6      0      1
+End of line     0      16     0      30     0      10     0      1      0
+Metal spacing   351    585    0      41     0      6      0      4      0
+Recheck         0      39     0      28     0      7      0      1      0
+Short           0      168    14     185    2      71     0      3      0
+EOL keep-out    0      117    0      98     0      42     0      9      0
+=============== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The detailed route before it had none, and the route session routes only
+25 nets anew (the 24 of the changed pin shapes and the one of the pin
+without access). By reasoning, 25 nets alone would hardly give 1,866
+markers; one candidate is that the swapped cells' drawn shapes other than
+their pins, which the stage's footprint test does not compare, meet the
+old wires. Where the markers stand was not read. The second pass was at 40% after 21 minutes when
+this record was written, and the session's end stops it there: the ECO's
+database, fill, the final report, GDS and sign-off of pass-11 have not
+been made. The ECO in the path to GDS therefore costs, on this design, a
+second detailed route of about the full route's length, and its result is
+not known.
+
 4 What follows
 ==============
 
-* Pass-11 from its global route's database to its end (about 2 hours of
-  detailed route on this machine, then the ECO): the ECO's table (setup, hold and slew with extracted
-  parasitics before and after the swaps, cells swapped, nets changed), its
-  time and memory, and sign-off's figures on the database after it.
-* The trunk net ``clknet_2_1_0_clk`` (section 2): a route of the clock nets
-  ahead of the signal nets, or a tree that does not put this group's
-  level-2 buffer below the cache banks, judged at global route.
+* Where the ECO route's markers stand (its DRC report is written only at
+  the route's end, so a run to its end or a report of the first pass), and
+  whether a threshold-voltage swap on ASAP7 keeps a routed cell clean;
+  until then the ECO's route costs about a full route's time.
+* Pass-12 with the M6 straps of VDD and VSS half a pitch apart (trial
+  grt-12), judged first at global route by the trunk table of section 2,
+  then routed and signed off.
 * The tree's hold growth and the utilization (``ninth_pass.rst``, section 9).
