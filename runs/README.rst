@@ -61,7 +61,7 @@ pass-11   7ad6ca3 6       ECO route        -5.5     -           +1.7  0        0
 grt-12    7ad6ca3 6       global route     -        -           -     0        -    -         ``tenth_pass.rst``
 ========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
 
-The commit is that of the RTL. The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its second pass. The flow of place-6a is that of commit
+The commit is that of the RTL. The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its third pass. The flow of place-6a is that of commit
 8ae6018 (core 372 x 186 um), of place-6b that of commit 222e552 (core 346 x
 173 um), of place-7a and place-8a that of their own commits (same core), and
 of place-8b and pass-1 that of their own commit (core 353 x 177 um). The flow

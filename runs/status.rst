@@ -89,8 +89,8 @@ setup from -5.5 ps at the extraction to +4.6 ps at its estimate with 87
 threshold-voltage swaps; its route session first stopped on a pin without
 an access point that the stage failed to record (fixed in commit
 ``d90060f``) and then ran again; its router's first pass took 40 minutes
-and 47.7 GB and left 1,866 violations, and the session's end stopped it in
-its second pass, before the ECO's database, GDS or sign-off.
+and 47.7 GB and left 1,866 violations, its second 942, and the session's
+end stopped it in its third pass, before the ECO's database, GDS or sign-off.
 
 The open items, in the order of the work, with the figures of run pass-8
 (``eighth_pass.rst``) unless another run is named:

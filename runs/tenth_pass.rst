@@ -243,8 +243,9 @@ The detailed route before it had none, and the route session routes only
 without access). By reasoning, 25 nets alone would hardly give 1,866
 markers; one candidate is that the swapped cells' drawn shapes other than
 their pins, which the stage's footprint test does not compare, meet the
-old wires. Where the markers stand was not read. The second pass was at 40% after 21 minutes when
-this record was written, and the session's end stops it there: the ECO's
+old wires. Where the markers stand was not read. The second pass took another 40 minutes and left 942
+violations; the third was running when this record was written, and the
+session's end stops it there: the ECO's
 database, fill, the final report, GDS and sign-off of pass-11 have not
 been made. The ECO in the path to GDS therefore costs, on this design, a
 second detailed route of about the full route's length, and its result is

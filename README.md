@@ -63,8 +63,8 @@ clone with an empty HOME at commit `d90060f`: exit 0, 2,416 s; later commits cha
   worst setup slack from -5.5 ps at the extraction to +4.6 ps at its
   estimate (short of its 20 ps margin); 12 swaps changed pin shapes, so its
   router runs on 24 nets. That route's first pass took 40 minutes and
-  47.7 GB, as a full route's does, and left 1,866 violations; the session's
-  end stopped it in its second pass (`runs/tenth_pass.rst` section 3), so
+  47.7 GB, as a full route's does, and left 1,866 violations, the second 942; the session's end
+  stopped it in its third pass (`runs/tenth_pass.rst` section 3), so
   no sign-off figure of the ECO's database exists.
 * Slew on 3 clock-trunk pins: the global router's layer assignment lowers a
   net's minimum layer for the whole net once one edge has no free track in
