@@ -128,6 +128,22 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # with the flow's margin. Hold, slew and capacitance are not repaired here:
 # they need new cells, and with them new wires; the route session's table
 # gives their figures after the swaps, and sign-off judges them.
+#
+# Hold cells keep their master. In pass-11's ECO the swap took 12 of them
+# from the delay cell HB4xp67 to the buffer BUFx4 of the faster flavor:
+# that removes the delay that hold repair put on those paths, and the two
+# cells differ in pin shapes, so their 24 nets needed a detailed route
+# (runs/tenth_pass.rst, section 3). Flavors of one cell (LVT and SLVT)
+# have the same outline, pins and obstructions in the kit's LEF, apart from
+# the threshold-voltage implant layers.
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend hold_cells $inst
+  }
+}
+puts "eco: [llength $hold_cells] hold cells kept"
 set ::env(SETUP_MOVE_SEQUENCE) vt_swap
 foreach skip {SKIP_PIN_SWAP SKIP_GATE_CLONING SKIP_BUFFER_REMOVAL SKIP_LAST_GASP} {
   set ::env($skip) 1
@@ -135,6 +151,9 @@ foreach skip {SKIP_PIN_SWAP SKIP_GATE_CLONING SKIP_BUFFER_REMOVAL SKIP_LAST_GASP
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
+foreach inst $hold_cells {
+  $inst setDoNotTouch 0
+}
 
 # ------------------------------------------------------------------------------
 # Placement of new and resized cells

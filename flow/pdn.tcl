@@ -17,9 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Straps per layer (um):  width  spacing  pitch  offset
+#
+# The VDD and VSS straps of M6 stand half a pitch apart (2.7 um, start to
+# start). As a pair 0.096 um apart (0.672 um in all) they could take every
+# M6 track of a 0.57 um row of global-route cells; M6 is the only horizontal
+# layer of the clock nets' range M5 to M7, and the global router then lowers
+# a clock net's minimum layer for the whole net, which put the trunk net of
+# clkbuf_2_1_0_clk on M2 to M4 and broke the slew limit on its loads (trial
+# grt-12, runs/tenth_pass.rst, section 2: worst trunk load slew at global
+# route 474.7 ps with the pair, 260.8 ps with the straps apart).
 set straps {
   M5                      0.120  0.072    5.40   0.300
-  M6                      0.288  0.096    5.40   0.513
+  M6                      0.288  2.412    5.40   0.513
   M7                      0.544  0.480    21.60  2.160
   M8                      1.600  1.600    21.60  4.320
   M9                      1.600  1.600    21.60  4.320
