@@ -43,19 +43,25 @@ eco_session = $(ORFS_MAKE_CORNERS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_N
 ECO_ROUTE_TRIES ?= 4
 ECO_ACCESS_PINS = sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p'
 
-# Extraction in one session, repair, placement and global route in a second,
-# detailed route and fill in a third, so that a failed route can be run again from the first's
-# database. Each session must also end with its own 'eco: wrote' line, so that
-# one that stops early without an error still fails.
+# Extraction in one session; repair, placement and global route in a
+# second; detailed route and fill in a third, so that a failed route can be
+# run again from the first's database. Where the repair changed no net, the
+# third session reads the routed database and makes the repair's flavor
+# swaps on it, because the second session's global route has destroyed the
+# wires of the swapped cells' nets (flow/eco.tcl). Each session must also
+# end with its own 'eco: wrote' line, so that one that stops early without
+# an error still fails.
 define eco_stage
 	@mkdir -p $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $(ECO_ODB) $(ECO_DIR)/5_4_eco_grt.odb $(ECO_DIR)/5_4_eco_access.txt $(ECO_DIR)/5_4_eco_access.new \
+	  $(ECO_DIR)/5_4_eco_swaps.txt $(ECO_DIR)/5_4_eco_nets.txt \
 	  $(ECO_DIR)/5_4_eco_before.spef
 	$(call eco_session,eco_rc,5_4_eco_rc,$(ECO_INPUT))
 	$(call eco_session,eco,5_4_eco_repair,$(ECO_INPUT))
 	if [ -s $(ECO_DIR)/5_4_eco_nets.txt ]; then $(CHECK_MEMORY) $(ECO_MEMORY_GB) "ECO detailed route"; fi
+	route_input=$(ECO_DIR)/5_4_eco_grt.odb; [ -s $(ECO_DIR)/5_4_eco_nets.txt ] || route_input=$(ECO_INPUT); \
 	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
-	  if ( $(call eco_session,eco_route,5_4_eco_route,$(ECO_DIR)/5_4_eco_grt.odb) ); then break; fi; \
+	  if ( $(call eco_session,eco_route,5_4_eco_route,$$route_input) ); then break; fi; \
 	  $(ECO_ACCESS_PINS) $(ECO_LOGS)/5_4_eco_route.log > $(ECO_DIR)/5_4_eco_access.new; \
 	  [ -s $(ECO_DIR)/5_4_eco_access.new ] || exit 1; \
 	  sed 's/^/eco: pin without access /' $(ECO_DIR)/5_4_eco_access.new; \

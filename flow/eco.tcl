@@ -155,13 +155,35 @@ foreach inst $hold_cells {
   $inst setDoNotTouch 0
 }
 
+# Swap list
+#
+# The global router's incremental mode, which repair_timing needs (without
+# it the tool stopped with signal 11 in the router's callback of the first
+# swap), destroys the wires of every net on a swapped cell: 390 nets lost
+# their wires for 160 swaps on pass-11's routed database. The route session
+# therefore takes the swaps from this list onto the routed database itself,
+# where swapMaster between flavors keeps every wire.
+set states_repaired [cell_states $block]
+set swaps {}
+dict for {name state} $states_repaired {
+  if {[dict exists $states_before $name]} {
+    set old [dict get $states_before $name]
+    if {[lindex $old 0] ne [lindex $state 0] && [same_footprint $old $state]} {
+      lappend swaps "$name [lindex $state 0]"
+    }
+  }
+}
+set channel [open $eco_dir/5_4_eco_swaps.txt w]
+puts -nonewline $channel [join [concat $swaps {{}}] "\n"]
+close $channel
+puts "eco: [llength $swaps] cells swapped to another flavor"
+
 # ------------------------------------------------------------------------------
 # Placement of new and resized cells
 # ------------------------------------------------------------------------------
 
 # Only new cells and cells that took another footprint may move; every other
 # cell is locked, reconnected ones too, so that no routed cell is disturbed.
-set states_repaired [cell_states $block]
 set free [dict create]
 foreach name [moved_cells $states_before $states_repaired] {
   dict set free $name 1
@@ -246,6 +268,7 @@ global_connect
 
 eco_write_figures [dict create \
   "cells added"    [expr {[eco_logic_cells] - [dict get $before "logic cells"]}] \
+  "cells swapped"  [llength $swaps] \
   "cells moved"    [llength $moved] \
   "nets rerouted"  [dict size $nets]] $eco_dir/5_4_eco_changes.txt
 write_db $eco_dir/5_4_eco_grt.odb

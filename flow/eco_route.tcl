@@ -8,6 +8,30 @@ set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 
 # ------------------------------------------------------------------------------
+# Flavor swaps
+# ------------------------------------------------------------------------------
+
+# Where no net changed, flow/eco.mk gives this session the routed database
+# itself, and the repair's swaps are made here, with every wire kept
+# (flow/eco.tcl). On the repair's own database they are already made.
+set db [ord::get_db]
+set channel [open $eco_dir/5_4_eco_swaps.txt]
+set swapped 0
+foreach {name master_name} [read $channel] {
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: no cell $name or master $master_name for a swap"
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+close $channel
+puts "eco: $swapped cells swapped in this session"
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
