@@ -11,55 +11,60 @@ the slow corner in mode ``func``; TNS is the sum of negative setup slack.
 Area is the standard-cell area the run reported. A dash means that the run
 did not reach the stage that gives the figure.
 
-========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
-Run       Commit  LANES   Stage reached    WNS (ps) TNS (ps)    Hold  Overflow DRC  Area      Record
-                                                                (ps)                (um2)
-========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
-synth-8   97c1730 8       synthesis        -        -           -     -        -    27,451    ``sizing.rst``
-synth-6   97c1730 6       synthesis        -        -           -     -        -    24,908    ``sizing.rst``
-place-6a  4e13b65 6       detailed place   -280.4   -1,438,956  10.6  -        -    18,163    ``placement.rst``
-place-6b  4e13b65 6       detailed place   -216.7   -1,037,096  9.1   -        -    18,155    ``placement.rst``
-place-7a  66ac863 6       detailed place   -113.5   -14,068     9.0   -        -    18,243    ``placement.rst``
-place-8a  322a2e8 6       detailed place   -64.3    -2,497      8.0   -        -    19,430    ``placement.rst``
-place-8b  a06d52e 6       detailed place   -46.6    -2,416      8.2   -        -    19,499    ``placement.rst``
-pass-1    a06d52e 6       detailed route   -109.9   -           -192  0        -    -         ``first_pass.rst``
-pass-2    7ad6ca3 6       GDS, sign-off    -238.3   -63,370     -105  0        0    21,717    ``second_pass.rst``
-cts-1..5  7ad6ca3 6       clock tree trial -        -           -     -        -    -         ``clock_tree.rst``
-cts-6     7ad6ca3 6       clock tree       -22.0    -63         15.0  -        -    21,302    ``clock_tree.rst``
-pass-3    7ad6ca3 6       GDS              -13.2    -212        6.3   0        0    22,443    ``third_pass.rst``
-grt-1     7ad6ca3 6       global route     -        -           -     0        -    -         ``clock_tree.rst``
-cts-7     7ad6ca3 6       global route     +13.6    0           15.0  0        -    21,260    ``clock_tree.rst``
-cts-8     7ad6ca3 6       global route     +9.8     0           15.0  0        -    21,310    ``clock_tree.rst``
-pass-4    7ad6ca3 6       GDS, sign-off    -182.1   -46,310     -67   0        0    21,302    ``fourth_pass.rst``
-grtrep-1  7ad6ca3 6       global route     -113.6   -242,668    -     0        -    -         ``fifth_pass.rst``
-grtrep-2  7ad6ca3 6       global route     -20.0    -1,514      -     0        -    -         ``fifth_pass.rst``
-grtrep-3  7ad6ca3 6       global route     -51.4    -49,822     -     0        -    -         ``fifth_pass.rst``
-grtrep-4  7ad6ca3 6       global route     -13.6    -694        -     0        -    -         ``fifth_pass.rst``
-grtrep-5  7ad6ca3 6       global route     -51.4    -49,822     -     0        -    -         ``fifth_pass.rst``
-pass-5    7ad6ca3 6       GDS, own checks  -2.7     -3          -37   0        0    21,418    ``fifth_pass.rst``
-grthold-1 7ad6ca3 6       global route     -2.7     -           -0.6  -        -    -         ``sixth_pass.rst``
-grthold-2 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
-grthold-3 7ad6ca3 6       global route     -2.7     -           +8.6  -        -    -         ``sixth_pass.rst``
-pass-6    7ad6ca3 6       GDS, sign-off    -15.5    -73         -37   0        0    21,418    ``sixth_pass.rst``
-eco-7     7ad6ca3 6       ECO repair       -        -           -     -        -    -         ``seventh_pass.rst``
-cts-9     7ad6ca3 6       clock tree       +5.7     0           15.0  -        -    -         ``seventh_pass.rst``
-cts-10    7ad6ca3 6       clock tree       +8.7     0           15.0  -        -    -         ``seventh_pass.rst``
-pass-7    7ad6ca3 6       GDS, sign-off    -9.1     -66         +2.9  0        0    -         ``seventh_pass.rst``
-eco-8     7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``seventh_pass.rst``
-eco-9     7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``seventh_pass.rst``
-cts-11    7ad6ca3 6       clock tree trial +10.6    0           15.0  -        -    21,442    ``eighth_pass.rst``
-pass-8    7ad6ca3 6       GDS, sign-off    -4.4     -7          +2.3  0        0    21,759    ``eighth_pass.rst``
-eco-9b    7ad6ca3 6       ECO route trial  -        -           -     -        -    -         ``eighth_pass.rst``
-grt-9     7ad6ca3 6       global route     +1.0     0           -152  0        -    21,748    ``eighth_pass.rst``
-eco-10    7ad6ca3 6       ECO route trial  -4.4     -           +2.3  -        -    -         ``eighth_pass.rst``
-grt-10    7ad6ca3 6       global route     -234.0   -           -     0        -    21,503    ``ninth_pass.rst``
-pass-9    7ad6ca3 6       GDS, sign-off    lost     lost        lost  0        0    21,761    ``ninth_pass.rst``
-pass-10   7ad6ca3 6       GDS, sign-off    -5.5     -37         +1.9  0        0    21,761    ``ninth_pass.rst``
-grt-11    7ad6ca3 6       global route     -        -           -     0        -    -         ``tenth_pass.rst``
-eco-11    7ad6ca3 6       clock tree       +10.0    -           -     -        -    -         ``tenth_pass.rst``
-pass-11   7ad6ca3 6       ECO route        -5.5     -           +1.7  0        0    -         ``tenth_pass.rst``
-grt-12    7ad6ca3 6       global route     -        -           -     0        -    -         ``tenth_pass.rst``
-========= ======= ======= ================ ======== =========== ===== ======== ==== ========= ====================
+========= ======= ======= ================ ======== =========== ====== ======== ==== ========= ====================
+Run       Commit  LANES   Stage reached    WNS (ps) TNS (ps)    Hold   Overflow DRC  Area      Record
+                                                                (ps)                 (um2)
+========= ======= ======= ================ ======== =========== ====== ======== ==== ========= ====================
+synth-8   97c1730 8       synthesis        -        -           -      -        -    27,451    ``sizing.rst``
+synth-6   97c1730 6       synthesis        -        -           -      -        -    24,908    ``sizing.rst``
+place-6a  4e13b65 6       detailed place   -280.4   -1,438,956  10.6   -        -    18,163    ``placement.rst``
+place-6b  4e13b65 6       detailed place   -216.7   -1,037,096  9.1    -        -    18,155    ``placement.rst``
+place-7a  66ac863 6       detailed place   -113.5   -14,068     9.0    -        -    18,243    ``placement.rst``
+place-8a  322a2e8 6       detailed place   -64.3    -2,497      8.0    -        -    19,430    ``placement.rst``
+place-8b  a06d52e 6       detailed place   -46.6    -2,416      8.2    -        -    19,499    ``placement.rst``
+pass-1    a06d52e 6       detailed route   -109.9   -           -192   0        -    -         ``first_pass.rst``
+pass-2    7ad6ca3 6       GDS, sign-off    -238.3   -63,370     -105   0        0    21,717    ``second_pass.rst``
+cts-1..5  7ad6ca3 6       clock tree trial -        -           -      -        -    -         ``clock_tree.rst``
+cts-6     7ad6ca3 6       clock tree       -22.0    -63         15.0   -        -    21,302    ``clock_tree.rst``
+pass-3    7ad6ca3 6       GDS              -13.2    -212        6.3    0        0    22,443    ``third_pass.rst``
+grt-1     7ad6ca3 6       global route     -        -           -      0        -    -         ``clock_tree.rst``
+cts-7     7ad6ca3 6       global route     +13.6    0           15.0   0        -    21,260    ``clock_tree.rst``
+cts-8     7ad6ca3 6       global route     +9.8     0           15.0   0        -    21,310    ``clock_tree.rst``
+pass-4    7ad6ca3 6       GDS, sign-off    -182.1   -46,310     -67    0        0    21,302    ``fourth_pass.rst``
+grtrep-1  7ad6ca3 6       global route     -113.6   -242,668    -      0        -    -         ``fifth_pass.rst``
+grtrep-2  7ad6ca3 6       global route     -20.0    -1,514      -      0        -    -         ``fifth_pass.rst``
+grtrep-3  7ad6ca3 6       global route     -51.4    -49,822     -      0        -    -         ``fifth_pass.rst``
+grtrep-4  7ad6ca3 6       global route     -13.6    -694        -      0        -    -         ``fifth_pass.rst``
+grtrep-5  7ad6ca3 6       global route     -51.4    -49,822     -      0        -    -         ``fifth_pass.rst``
+pass-5    7ad6ca3 6       GDS, own checks  -2.7     -3          -37    0        0    21,418    ``fifth_pass.rst``
+grthold-1 7ad6ca3 6       global route     -2.7     -           -0.6   -        -    -         ``sixth_pass.rst``
+grthold-2 7ad6ca3 6       global route     -2.7     -           +8.6   -        -    -         ``sixth_pass.rst``
+grthold-3 7ad6ca3 6       global route     -2.7     -           +8.6   -        -    -         ``sixth_pass.rst``
+pass-6    7ad6ca3 6       GDS, sign-off    -15.5    -73         -37    0        0    21,418    ``sixth_pass.rst``
+eco-7     7ad6ca3 6       ECO repair       -        -           -      -        -    -         ``seventh_pass.rst``
+cts-9     7ad6ca3 6       clock tree       +5.7     0           15.0   -        -    -         ``seventh_pass.rst``
+cts-10    7ad6ca3 6       clock tree       +8.7     0           15.0   -        -    -         ``seventh_pass.rst``
+pass-7    7ad6ca3 6       GDS, sign-off    -9.1     -66         +2.9   0        0    -         ``seventh_pass.rst``
+eco-8     7ad6ca3 6       ECO route trial  -        -           -      -        -    -         ``seventh_pass.rst``
+eco-9     7ad6ca3 6       ECO route trial  -        -           -      -        -    -         ``seventh_pass.rst``
+cts-11    7ad6ca3 6       clock tree trial +10.6    0           15.0   -        -    21,442    ``eighth_pass.rst``
+pass-8    7ad6ca3 6       GDS, sign-off    -4.4     -7          +2.3   0        0    21,759    ``eighth_pass.rst``
+eco-9b    7ad6ca3 6       ECO route trial  -        -           -      -        -    -         ``eighth_pass.rst``
+grt-9     7ad6ca3 6       global route     +1.0     0           -152   0        -    21,748    ``eighth_pass.rst``
+eco-10    7ad6ca3 6       ECO route trial  -4.4     -           +2.3   -        -    -         ``eighth_pass.rst``
+grt-10    7ad6ca3 6       global route     -234.0   -           -      0        -    21,503    ``ninth_pass.rst``
+pass-9    7ad6ca3 6       GDS, sign-off    lost     lost        lost   0        0    21,761    ``ninth_pass.rst``
+pass-10   7ad6ca3 6       GDS, sign-off    -5.5     -37         +1.9   0        0    21,761    ``ninth_pass.rst``
+grt-11    7ad6ca3 6       global route     -        -           -      0        -    -         ``tenth_pass.rst``
+eco-11    7ad6ca3 6       clock tree       +10.0    -           -      -        -    -         ``tenth_pass.rst``
+pass-11   7ad6ca3 6       ECO route        -5.5     -           +1.7   0        0    -         ``tenth_pass.rst``
+grt-12    7ad6ca3 6       global route     -        -           -      0        -    -         ``tenth_pass.rst``
+eco-12    7ad6ca3 6       ECO repair       +1.8     -           +1.7   -        -    -         ``eleventh_pass.rst``
+pass-11b  7ad6ca3 6       GDS, sign-off    +1.8     0           +1.9   0        0    21,761    ``eleventh_pass.rst``
+cts-12    7ad6ca3 6       clock tree trial -        -           -118.6 -        -    -         ``eleventh_pass.rst``
+cts-13    7ad6ca3 6       clock tree trial -        -           -69.7  -        -    -         ``eleventh_pass.rst``
+pass-12   7ad6ca3 6       global route     -        -           -      -        -    -         ``eleventh_pass.rst``
+========= ======= ======= ================ ======== =========== ====== ======== ==== ========= ====================
 
 The commit is that of the RTL. The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its third pass. The flow of place-6a is that of commit
 8ae6018 (core 372 x 186 um), of place-6b that of commit 222e552 (core 346 x
@@ -170,6 +175,21 @@ they were read (area: the global route's cell area). Pass-10 is ``make
 signoff`` on a clean clone of commit ``82318e4`` with an empty build; its
 figures are those of its full sign-off run (hold at FF; DRC as the router's
 count; area the sign-off's cell area), and it is the build of release 1.1.
+
+Trial eco-12 is the ECO stage of commit ``e2bc121`` on pass-11's
+detailed route; its WNS is the repair's estimate and its hold the
+extraction's at FF, and its route session stopped on 390 nets that the
+repair had left without wires. Pass-11b is pass-11's detailed route (flow
+of commit ``d90060f``) with the ECO stage of commit ``78a19d7``, fill,
+final report and GDS; its figures are those of its full sign-off run (hold
+at FF; DRC as sign-off's; area the sign-off's cell area). Trial cts-12
+timed pass-11's tree-stage database with the routed clock nets; its hold is
+the worst at BC in ``func``. Trial cts-13 is a tree stage with the gates
+hung on the register tree (not committed), stopped before repair; its hold
+is the worst at BC in ``func`` at the placement estimate. Pass-12 is
+``make signoff`` on a clean clone of commit ``e2bc121``, pulled to
+``78a19d7`` for its ECO; the row gives the stage it had reached at this
+record.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on

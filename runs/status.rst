@@ -92,6 +92,21 @@ an access point that the stage failed to record (fixed in commit
 and 47.7 GB and left 1,866 violations, its second 942, and the session's
 end stopped it in its third pass, before the ECO's database, GDS or sign-off.
 
+Since pass-11 (``eleventh_pass.rst``): the ECO's route was a full route
+because the repair's incremental global route destroyed the wires of every
+net on a swapped cell (390 nets for 160 swaps), and because the swap had
+taken 12 hold cells to buffers of other pin shapes. Commit ``e2bc121``
+keeps the hold cells' masters, and commit ``78a19d7`` makes the swaps on
+the routed database, where every wire stays, so that the ECO needs no
+detailed route. Run pass-11b (pass-11's detailed route with that ECO)
+meets setup at SS (+1.8 ps) in its full sign-off run; the slew miss on the
+clock trunk and the utilization stay. Commit ``e2bc121`` also puts the M6
+straps half a pitch apart; in run pass-12, on that grid, the trunk net's
+worst load slew at global route is 260.8 ps (pass-11: 474.7). Trial cts-12
+finds that nearly all of the hold misses repaired after global route are
+captured below that same net, so the grid change should also take most of
+the hold growth away.
+
 The open items, in the order of the work, with the figures of run pass-8
 (``eighth_pass.rst``) unless another run is named:
 

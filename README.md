@@ -14,6 +14,9 @@ checkout of commit `82318e4` with an empty `build/`; its full sign-off run
 ends **SIGNOFF OPEN** (26 groups pass; setup and slew open), and its own
 checks pass except final-checks (utilization). Release 1.1 is commit `82318e4`, built by
 pass-10: `signoff run --release` ends SIGNOFF FAIL on the same two groups (section Release).
+Run pass-11b, pass-11's detailed route with the ECO of commit `78a19d7`,
+meets setup at SS (+1.8 ps) in its full sign-off run; slew on 3 clock-trunk
+pins and utilization stay open (`runs/eleventh_pass.rst`).
 
 ## Targets and results
 
@@ -34,7 +37,7 @@ from its full `signoff run` with `--record` (`runs/signoff.csv`).
 | Utilization | 46 +- 2% | **49.7% on the final database (open, own check)** | pass-10 `final-checks`, `82318e4` |
 | SLVT share | at most 28% | 7.1% | pass-10 `final-checks`, `82318e4` |
 | Detailed route | no violation | 0 after 6 passes, 1 h 16 min at 14 threads, 48.9 GB; 1,181,182 um | pass-10, `82318e4` |
-| Setup at SS, extracted | met | **-5.5 ps on 13 endpoints (open)** | pass-10 sign-off `slack`, `82318e4` |
+| Setup at SS, extracted | met | +1.8 ps (met; pass-10 without the ECO: -5.5 ps on 13 endpoints) | pass-11b sign-off `slack`, ECO of `78a19d7` on the route of `d90060f` |
 | Hold at SS, TT, FF, both modes | met | +8.8, +6.8, +1.9 ps (met) | pass-10 sign-off `slack`, `82318e4` |
 | Slew and capacitance | Liberty's and the SDC's | **378.4 ps against 320 on 3 clock-trunk pins at each corner (open)**; no capacitance miss | pass-10 sign-off `electrical`, `82318e4` |
 | Port registers from the mean clock arrival | within 50 ps | 39.1, 33.9, 31.2 ps at SS, TT, FF | pass-10 sign-off `clocks`, `82318e4` |
@@ -50,31 +53,28 @@ its bench; constraints for `func` and `shift`; floorplan, pins, grid and
 scan; the flow to a routed GDS with no router violation; the clock tree,
 which meets clock-pin slew and port-register skew; repair after global
 route, which meets hold at every corner in both modes; the views with their
-read-back; `make signoff` from a clean checkout; CI (rehearsal of `.ci/run` on a clean
-clone with an empty HOME at commit `d90060f`: exit 0, 2,416 s; later commits change records only). Full list with runs:
+read-back; `make signoff` from a clean checkout; setup at SS through the
+ECO on the routed database (pass-11b); CI (rehearsal of `.ci/run` on a clean
+clone with an empty HOME at commit `78a19d7`: exit 0, 2,587 s; later commits change records only). Full list with runs:
 `runs/status.rst`.
 
 ## Open
 
-* Setup -5.5 ps on 13 endpoints at SS (clock skew of two gates in series
-  against the worst path): `signoff/pending`, `runs/ninth_pass.rst`
-  section 7. The ECO in the path to GDS (threshold-voltage swaps only) ran
-  on a routed database for the first time in run pass-11: 87 swaps took the
-  worst setup slack from -5.5 ps at the extraction to +4.6 ps at its
-  estimate (short of its 20 ps margin); 12 swaps changed pin shapes, so its
-  router runs on 24 nets. That route's first pass took 40 minutes and
-  47.7 GB, as a full route's does, and left 1,866 violations, the second 942; the session's end
-  stopped it in its third pass (`runs/tenth_pass.rst` section 3), so
-  no sign-off figure of the ECO's database exists.
-* Slew on 3 clock-trunk pins: the global router's layer assignment lowers a
-  net's minimum layer for the whole net once one edge has no free track in
-  the clock range M5 to M7, whose only horizontal layer is M6, and the
-  grid's M6 strap pairs can take every M6 track of a gcell row. Trial grt-12, with VDD and
-  VSS M6 straps half a pitch apart, took the trunk's worst load slew at
-  global route from 474.7 to 260.8 ps (`runs/tenth_pass.rst` section 2);
-  the grid change needs a whole run and is not in the flow yet.
-* Utilization 49.7% against 46 +- 2: the hold cells of the tree of commit
-  `272e598` (trial grt-10, `runs/ninth_pass.rst` section 2).
+* Slew on 3 clock-trunk pins (378.4 ps against 320, pass-10 and pass-11b):
+  the global router lowers the trunk net's layers below the clock range
+  where the grid's M6 strap pairs take every M6 track of a row. Commit
+  `e2bc121` puts the M6 straps half a pitch apart; in run pass-12, on that
+  grid, the net's worst load slew at global route is 260.8 ps (pass-11:
+  474.7 ps). Pass-12's route and sign-off have not run yet
+  (`runs/eleventh_pass.rst` section 4).
+* Utilization 49.7% against 46 +- 2 (own final-checks): the hold cells
+  after global route, nearly all for registers below the same trunk net,
+  whose routed wire makes them up to 132 ps late (trial cts-12,
+  `runs/eleventh_pass.rst` section 5).
+* The ECO in the path to GDS (setup by threshold-voltage swaps on the
+  routed database) has reached sign-off once, on pass-11b, which is no
+  build of a single commit; no `make signoff` from a clean checkout has yet
+  run it.
 * Detailed routing needs about 49 GB: this 47 GB machine routes with swap
   files added by hand.
 
@@ -112,7 +112,7 @@ count redoes the flow from synthesis.
 | `make final-checks`, `make layout-image-overview` | The clock report at SS, TT and FF with the final parasitics and the floorplan check of the final database; the README picture |
 | `make views` | The hand-off views of the final database (GDS, abstract LEF, netlists, Liberty and SPEF at SS and FF, each mode's SDC, pin order) and their read-back; `make views-check-bad` plants a fault in each |
 | `make own-checks-bad` | Plants a fault for each of the project's own layout checks and passes only when every check fails |
-| `make eco` | The ECO stage on the routed database, in the path to GDS: extraction in a session of its own, setup repair by threshold-voltage swaps with its parasitics (footprints kept, so no wire changes), detailed route only where a net changed, fill |
+| `make eco` | The ECO stage on the routed database, in the path to GDS: extraction in a session of its own, setup repair by threshold-voltage swaps with its parasitics (hold cells kept), the swaps made on the routed database with every wire kept, detailed route only where a net changed, fill |
 | `make signoff` | The flow to GDS, then the project's own checks and views beside the whole sign-off run with `--record`; a failing own check does not stop the sign-off run, and make fails if either failed |
 
 `build/` holds every result and may be a link to a cache folder. The
