@@ -63,7 +63,7 @@ eco-12    7ad6ca3 6       ECO repair       +1.8     -           +1.7   -        
 pass-11b  7ad6ca3 6       GDS, sign-off    +1.8     0           +1.9   0        0    21,761    ``eleventh_pass.rst``
 cts-12    7ad6ca3 6       clock tree trial -        -           -118.6 -        -    -         ``eleventh_pass.rst``
 cts-13    7ad6ca3 6       clock tree trial -        -           -69.7  -        -    -         ``eleventh_pass.rst``
-pass-12   7ad6ca3 6       global route     -        -           -      -        -    -         ``eleventh_pass.rst``
+pass-12   7ad6ca3 6       global route     +8.0     0           -      0        -    21,490    ``eleventh_pass.rst``
 ========= ======= ======= ================ ======== =========== ====== ======== ==== ========= ====================
 
 The commit is that of the RTL. The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its third pass. The flow of place-6a is that of commit
@@ -188,8 +188,9 @@ the worst at BC in ``func``. Trial cts-13 is a tree stage with the gates
 hung on the register tree (not committed), stopped before repair; its hold
 is the worst at BC in ``func`` at the placement estimate. Pass-12 is
 ``make signoff`` on a clean clone of commit ``e2bc121``, pulled to
-``78a19d7`` for its ECO; the row gives the stage it had reached at this
-record.
+``78a19d7`` for its ECO; the row gives the last stage it had ended at
+this record, with the setup at SS in ``func`` at the global route's
+estimate and the database's cell area.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml
 --record`` (not by hand); its figures are those of the full sign-off run on

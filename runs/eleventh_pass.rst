@@ -168,7 +168,36 @@ report reads as trial grt-12 did:
    grt_post:     124.0 ps  clknet_5_10_0_clk_regs                       5 pins
 
 Against pass-11, the trunk net of ``clkbuf_2_1_0_clk`` falls from 474.7 to
-260.8 ps and ``clknet_5_10_0_clk_regs`` from 258.2 to 124.0 ps.
+260.8 ps and ``clknet_5_10_0_clk_regs`` from 258.2 to 124.0 ps. The tree
+stage's database has the same cell count and area as pass-11's (149,332
+cells, 7,119 hold cells, 21,303 um2), since the grid does not reach the
+placement or the tree. The global route's repairs, step by step
+(``5_1_grt.log``), against pass-11's:
+
+======================================= ================ ================
+Step (global route parasitics)          pass-11          pass-12
+======================================= ================ ================
+design repair                           612 slew         388 slew
+                                        violations, 949  violations, 431
+                                        buffers          buffers
+setup in ``func`` after the first setup +7.44 ps         -9.81 ps
+repair
+hold endpoints below the 15 ps margin   3,194, worst     2,248, worst
+                                        -176.4 ps        -57.6 ps
+hold repair time                        4,158 s          1,230 s
+setup in ``func`` at the stage's end    -0.85 ps         +7.98 ps
+slew and capacitance misses at the end  3 and 0          0 and 0
+hold cells in the database              10,205           8,175
+cell area                               21,757 um2       21,490 um2
+global route stage in all               2 h 45 min       1 h 38 min
+======================================= ================ ================
+
+The hold misses that the repair meets are far smaller (total negative
+slack -13,402 against -194,713 ps), as section 5 foresees, and the stage
+adds 1,056 hold cells where pass-11's added 3,086. With 267 um2 less cell
+area, the utilization reckoned from it is about 49.3%, still over the own check's
+48%. The detailed route started at 09:12 UTC at 14 threads, with nothing
+else running beside it.
 
 5 The tree's hold growth (trials cts-12 and cts-13)
 ====================================================
@@ -218,9 +247,14 @@ the same net with the same pins on M5 to M7 (``ninth_pass.rst``, section
 2). That the clock nets that commit ``272e598`` added around it changed
 the router's layer choice is a reading, not a measurement.
 
-So the grid change of pass-12, which keeps that net on its layers, should
-also take most of the hold growth away; pass-12's hold repair after
-global route will show it (section 4).
+The grid change of pass-12, which keeps that net on its layers, took the
+global route's hold misses from a worst of -176.4 to -57.6 ps and its hold
+cells from 3,086 to 1,056 (section 4). The tree stage's own 7,119 hold
+cells remain. The gate trunk parts from the register tree right after the
+port buffer, so a gated and a free register share about 34 ps of about
+300 ps of insertion at BC, and the derates alone cost such a pair about
+25 ps of hold at the estimate; the tree stage finds 5,843 endpoints below
+the margin before its repair.
 
 Trial cts-13 ran the tree stage on a copy of pass-11's placement with a
 step that hangs each gate of the gate trunk on a buffer of its own fed from
@@ -251,6 +285,11 @@ is not taken. No global route ran on it.
 * Pass-12 through its detailed route, the ECO, GDS and the whole sign-off
   run, with the hold repair's cells and the utilization read against
   pass-11's.
+* Utilization: the tree stage's hold cells, by hanging the gates on the
+  register tree so that gated and free registers share more of their
+  clock path (trial cts-13 again, aimed by each buffer's pin arrival and
+  without the cap of three gates a net), judged at the tree and at global
+  route.
 * The ECO's setup margin: 160 swaps reached +1.8 ps, short of the stage's
   20 ps margin (RSZ-0062), so a route that comes out a few ps slower may
   miss again.

@@ -65,12 +65,15 @@ clone with an empty HOME at commit `78a19d7`: exit 0, 2,587 s; later commits cha
   where the grid's M6 strap pairs take every M6 track of a row. Commit
   `e2bc121` puts the M6 straps half a pitch apart; in run pass-12, on that
   grid, the net's worst load slew at global route is 260.8 ps (pass-11:
-  474.7 ps). Pass-12's route and sign-off have not run yet
+  474.7 ps), and the global route ends with no slew miss and setup at
+  +8.0 ps at its estimate. Pass-12's route and sign-off have not run yet
   (`runs/eleventh_pass.rst` section 4).
-* Utilization 49.7% against 46 +- 2 (own final-checks): the hold cells
-  after global route, nearly all for registers below the same trunk net,
-  whose routed wire makes them up to 132 ps late (trial cts-12,
-  `runs/eleventh_pass.rst` section 5).
+* Utilization 49.7% against 46 +- 2 (own final-checks). The hold cells
+  after global route were nearly all for registers below the same trunk
+  net (trial cts-12); on pass-12's grid that repair adds 1,056 hold cells
+  instead of 3,086, which leaves about 49.3% by reckoning. The tree
+  stage's own 7,119 hold cells, from the gate trunk's short common path
+  with the register tree, are the rest (`runs/eleventh_pass.rst` section 5).
 * The ECO in the path to GDS (setup by threshold-voltage swaps on the
   routed database) has reached sign-off once, on pass-11b, which is no
   build of a single commit; no `make signoff` from a clean checkout has yet
