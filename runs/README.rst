@@ -188,8 +188,8 @@ the worst at BC in ``func``. Trial cts-13 is a tree stage with the gates
 hung on the register tree (not committed), stopped before repair; its hold
 is the worst at BC in ``func`` at the placement estimate. Pass-12 is
 ``make signoff`` on a clean clone of commit ``e2bc121``, pulled to
-``78a19d7`` for its ECO; the row gives the last stage it had ended at
-this record, with the setup at SS in ``func`` at the global route's
+``78a19d7`` for its ECO, and stopped in its detailed route's third pass;
+the row gives the last stage it had ended, with the setup at SS in ``func`` at the global route's
 estimate and the database's cell area.
 
 ``signoff.csv`` is written by ``signoff run signoff/lazarette_spmm.toml

@@ -197,7 +197,14 @@ slack -13,402 against -194,713 ps), as section 5 foresees, and the stage
 adds 1,056 hold cells where pass-11's added 3,086. With 267 um2 less cell
 area, the utilization reckoned from it is about 49.3%, still over the own check's
 48%. The detailed route started at 09:12 UTC at 14 threads, with nothing
-else running beside it.
+else running beside it. Its first pass took 36 minutes and ended with
+53,899 violations (pass-10: 53,653), at a peak of 47.7 GB with up to 15 GB
+of the swap files in use; the second took 44 minutes and left 8,124
+(pass-10: 7,562); the third was at 80% with 5,835 at 11:01 UTC. The
+session's end stops the run there: pass-12's detailed route, ECO, GDS and
+sign-off have not run, and its databases up to the global route
+(``5_1_grt.odb``) stay in the build cache, from which the next run starts
+at the detailed route.
 
 5 The tree's hold growth (trials cts-12 and cts-13)
 ====================================================

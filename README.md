@@ -66,8 +66,9 @@ clone with an empty HOME at commit `78a19d7`: exit 0, 2,587 s; later commits cha
   `e2bc121` puts the M6 straps half a pitch apart; in run pass-12, on that
   grid, the net's worst load slew at global route is 260.8 ps (pass-11:
   474.7 ps), and the global route ends with no slew miss and setup at
-  +8.0 ps at its estimate. Pass-12's route and sign-off have not run yet
-  (`runs/eleventh_pass.rst` section 4).
+  +8.0 ps at its estimate. Pass-12 was stopped in its detailed route's
+  third pass (first two: 53,899 and 8,124 violations, as pass-10's), so its
+  ECO and sign-off have not run (`runs/eleventh_pass.rst` section 4).
 * Utilization 49.7% against 46 +- 2 (own final-checks). The hold cells
   after global route were nearly all for registers below the same trunk
   net (trial cts-12); on pass-12's grid that repair adds 1,056 hold cells
