@@ -17,6 +17,7 @@ module config_regs #(
 
     // Events
     input  logic                  layer_done,
+    input  logic                  walk_finished,
     input  logic                  psum_overflow,
     input  logic                  bound_error,
     input  logic                  bad_kind,
@@ -189,6 +190,9 @@ module config_regs #(
     logic [15:0] streamed_fibers;
     logic        shadow_illegal;
     logic        invalidate_needed;
+    logic        results_seen;
+    logic        walk_seen;
+    logic        layer_end;
     logic        take;
     logic        take_good;
     logic        take_bad;
@@ -206,6 +210,10 @@ module config_regs #(
     // A start is held back while the previous layer's error packet is still
     // ahead of egress, so that it cannot fall behind the next layer's results.
     assign error_hold = error_pending | (rb_valid & (rb_kind == RB_KIND_ERROR));
+    // The root closes a pass with no live lane before the walk over its
+    // streamed fibers has ended. A layer therefore ends only when the root
+    // has sent its last result and the distribution has seen the walk's end.
+    assign layer_end  = busy & (results_seen | layer_done) & (walk_seen | walk_finished);
     assign take       = start_pending & ~busy & ~error_hold & (shadow_illegal | ~invalidate_needed | cache_quiet);
     assign take_good  = take & ~shadow_illegal;
     assign take_bad   = take & shadow_illegal;
@@ -214,6 +222,8 @@ module config_regs #(
     always_ff @(posedge clk) begin
         if (rst) begin
             busy             <= 1'b0;
+            results_seen     <= 1'b0;
+            walk_seen        <= 1'b0;
             start_pending    <= 1'b0;
             flush_request    <= 1'b0;
             layer_start      <= 1'b0;
@@ -221,13 +231,15 @@ module config_regs #(
             layer_error      <= 1'b0;
             error_pending    <= 1'b0;
         end else begin
-            busy             <= take_good | (busy & ~layer_done);
+            busy             <= take_good | (busy & ~layer_end);
+            results_seen     <= busy & ~layer_end & (results_seen | layer_done);
+            walk_seen        <= busy & ~layer_end & (walk_seen | walk_finished);
             start_pending    <= start_write | (start_pending & ~take);
             flush_request    <= flush_write | (flush_request & ~take_good);
             layer_start      <= take_good;
             cache_invalidate <= take_good & invalidate_needed;
-            layer_error      <= busy & ~layer_done & (layer_error | event_any);
-            error_pending    <= take_bad | (busy & layer_done & (layer_error | event_any)) | (error_pending & ~send_error);
+            layer_error      <= busy & ~layer_end & (layer_error | event_any);
+            error_pending    <= take_bad | (layer_end & (layer_error | event_any)) | (error_pending & ~send_error);
         end
     end
 

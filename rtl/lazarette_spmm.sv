@@ -217,6 +217,7 @@ module lazarette_spmm #(
         .flit_data        (head_data),
         .flit_pop         (config_pop),
         .layer_done       (layer_done),
+        .walk_finished    (layer_finished),
         .psum_overflow    (psum_overflow),
         .bound_error      (bound_error),
         .bad_kind         (bad_kind),

@@ -182,10 +182,11 @@ module egress_monitor #(
     for (int kind = 0; kind < 3; kind++)
       if (listed(kind) != 0) begin
         logic [135:0] flit;
-        flit = head_flit(kind);
-        text = {text, $sformatf(" next %s flit %0d (expected.hex line %0d): %s;", kind_name(kind),
-                                kind_compared[kind], head_line(kind),
-                                format_flit(flit[135:134], flit[133], flit[132:130], flit[127:0]))};
+        string        where;
+        flit  = head_flit(kind);
+        where = (head_line(kind) == 0) ? "expected by the bench" : $sformatf("expected.hex line %0d", head_line(kind));
+        text  = {text, $sformatf(" next %s flit %0d (%s): %s;", kind_name(kind), kind_compared[kind], where,
+                                 format_flit(flit[135:134], flit[133], flit[132:130], flit[127:0]))};
       end
     return text;
   endfunction

@@ -24,6 +24,7 @@ module lazarette_spmm_tb;
   localparam logic [3:0] SYNC  = 4'd1;
   localparam logic [3:0] RESET = 4'd2;
   localparam logic [3:0] MARK  = 4'd3;
+  localparam logic [3:0] AT    = 4'd4;
 
   localparam logic [1:0] CONFIG     = 2'd0;
   localparam logic [1:0] STATIONARY = 2'd1;
@@ -192,6 +193,8 @@ module lazarette_spmm_tb;
   bit           first_after_reset;
   bit           after_reset_command;
   longint       edge_zero;
+  longint       edge_last;
+  longint       edge_wanted;
   int           ingress_flits;
   int           first_cycle_flits;
   int           first_cycle_command_flits;
@@ -370,7 +373,8 @@ module lazarette_spmm_tb;
     logic [511:0] drive_data;
 
     @(posedge clk);
-    now = cycle;
+    now       = cycle;
+    edge_last = now;
 
     if (now >= cycle_limit)
       fail($sformatf("cycle limit %0d reached while waiting for %s", cycle_limit, waiting_for));
@@ -409,8 +413,8 @@ module lazarette_spmm_tb;
     else
       idle++;
     if (idle >= WATCHDOG_CYCLES)
-      fail($sformatf("no egress flit, request or fill for %0d cycles while waiting for %s; %0d expected flits remain, ingress credits %0d of %0d, requests outstanding %0d, engine egress credits %0d of %0d;%s",
-                     WATCHDOG_CYCLES, waiting_for, egress_remaining, ingress_credits, INGRESS_CREDITS,
+      fail($sformatf("case %s: no egress flit, request or fill for %0d cycles while waiting for %s; %0d expected flits remain, ingress credits %0d of %0d, requests outstanding %0d, engine egress credits %0d of %0d;%s",
+                     case_name, WATCHDOG_CYCLES, waiting_for, egress_remaining, ingress_credits, INGRESS_CREDITS,
                      requests_outstanding, egress_credits, EGRESS_CREDITS, u_egress.describe_next()));
 
     // quiet memory, and quiet engine
@@ -481,6 +485,11 @@ module lazarette_spmm_tb;
       step();
     while (!host_taken);
     host_offer = 1'b0;
+    if (edge_wanted >= 0) begin
+      $display("case %s: step %0d sampled at edge %0d, placed at edge %0d", case_name, index + 1,
+               edge_last + 1 - edge_zero, edge_wanted);
+      edge_wanted = -1;
+    end
   endtask
 
   // A sync line carries the number of expected.hex lines that precede it.
@@ -512,6 +521,7 @@ module lazarette_spmm_tb;
     repeat (low_cycles)
       step();
     rst_n = 1'b1;
+    edge_zero           = -1;
     first_after_reset   = 1'b1;
     after_reset_command = command;
   endtask
@@ -543,6 +553,16 @@ module lazarette_spmm_tb;
     apply_reset(RESET_CYCLES, 1'b1);
     if (index == last_reset_line)
       compare_enable = 1'b1;
+  endtask
+
+  // The next flit is offered so that it is sampled at the given edge, counted
+  // from the first edge at which rst_n is sampled high. A fill due in that
+  // cycle or a missing credit still delays it.
+  task automatic at_command(input logic [519:0] line, input int index);
+    edge_wanted = longint'(line[31:0]);
+    waiting_for = $sformatf("edge %0d for step %0d", edge_wanted, index + 1);
+    while (edge_zero < 0 || edge_last + 2 - edge_zero < edge_wanted)
+      step();
   endtask
 
   task automatic mark_command(input int index);
@@ -583,6 +603,7 @@ module lazarette_spmm_tb;
         SYNC:  sync_command(ingress_lines[i], i);
         RESET: reset_command(i);
         MARK:  mark_command(i);
+        AT:    at_command(ingress_lines[i], i);
         default: fail($sformatf("unknown command at ingress.hex line %0d", i + 1));
       endcase
     end
@@ -606,6 +627,7 @@ module lazarette_spmm_tb;
   localparam logic [9:0]  STREAM_ID_ADDRESS = 10'h005;
   localparam logic [9:0]  OFFSET_ADDRESS    = 10'h100;
   localparam logic [15:0] START             = 16'h0001;
+  localparam logic [15:0] FLUSH             = 16'h0002;
   localparam logic [1:0]  IP                = 2'd0;
   localparam logic [1:0]  OP                = 2'd1;
   localparam logic [1:0]  GUST              = 2'd2;
@@ -698,6 +720,10 @@ module lazarette_spmm_tb;
     push_step(SYNC, 2'd0, 1'b0, 512'(directed_flits));
   endtask
 
+  task automatic push_at(input int at_edge);
+    push_step(AT, 2'd0, 1'b0, 512'(at_edge));
+  endtask
+
   task automatic push_mark();
     push_step(MARK, 2'd0, 1'b0, '0);
     counts[6] = ingress_lines.size();
@@ -723,6 +749,13 @@ module lazarette_spmm_tb;
     end
     counts[2] = directed_flits;
     fiber_words.delete();
+  endtask
+
+  // Error packet of one element, {STATUS address, STATUS}
+  task automatic expect_error(input logic [15:0] status);
+    u_egress.add_expected({2'd2, 1'b1, 3'd1, 2'b00, 96'h0, 16'h0006, status}, 0);
+    directed_flits++;
+    counts[2] = directed_flits;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -952,6 +985,175 @@ module lazarette_spmm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Layer end after a pass with no live lane
+  // ---------------------------------------------------------------------------
+  // An IP layer over streamed columns gets one row with no live lane (empty,
+  // or one element beyond DIM_K). The next layer is requested while the IP
+  // layer still waits for that row, so its start is taken while the empty
+  // pass still walks the columns. The next layer is OP over two columns of A,
+  // or IP with rows of 24 elements. The flits are placed at fixed edges, with
+  // fixed fills and prompt credits, because the fault shows only when the next
+  // start comes before that walk ends. A placed flit that has no credit at its
+  // edge goes at the first edge it can, and the log gives both.
+  //
+  // Behind an IP layer the engine stalls only when the walk ends in the very
+  // cycle in which the next start is taken. That cycle moves with the fill
+  // latency and with LANES, so the IP cases walk 10 columns and are played
+  // once for every fill latency from 8 to 40 cycles, which holds the
+  // coincidence at 6 and at 12 lanes. With 12 columns no latency in that
+  // range meets it. The OP cases keep 12 columns and 20-cycle fills, and are
+  // played once.
+  localparam logic [15:0] LAYER_END_STREAM  = 16'd5;
+  localparam int          LAYER_END_COLUMNS = 12;
+  localparam int          LAYER_END_FILL    = 20;
+  localparam int          SWEEP_COLUMNS     = 10;
+  localparam int          SWEEP_FILL_FIRST  = 8;
+  localparam int          SWEEP_FILL_LAST   = 40;
+  localparam int          LAYER_END_OFFSET  = 160;
+  localparam int          NEXT_OFFSET       = 16000;
+  localparam logic [15:0] STATUS_BOUND      = 16'h0008;
+
+  string directed_only;
+  int    directed_played;
+
+  function automatic int next_b_value(input int coordinate, input int column);
+    return 1 + coordinate % (3 + column);
+  endfunction
+
+  // A +directed name selects one play, or every play of its base name.
+  task automatic layer_end(input string name, input string base, input bit next_ip, input bit bound,
+                           input int columns, input int fill);
+    int offsets [$];
+    int offset;
+    int lanes;
+
+    if (directed_only != "" && directed_only != name && directed_only != base)
+      return;
+    directed_played++;
+    lanes = int'(counts[5]);
+    directed_begin();
+    u_memory.set_latency(fill, fill);
+
+    // first layer, columns of 10 or 11 elements back to back
+    offset = LAYER_END_OFFSET;
+    for (int column = 0; column < columns; column++) begin
+      offsets.push_back(offset);
+      if (column % 4 == 0) begin
+        u_memory.store_element(LAYER_END_STREAM, offset, {16'(column % lanes), BF16_ONE});
+        offset++;
+      end
+      for (int coordinate = 40; coordinate < 50; coordinate++) begin
+        u_memory.store_element(LAYER_END_STREAM, offset, {16'(coordinate), bf16_integer(1 + coordinate % 3)});
+        offset++;
+      end
+    end
+    offsets.push_back(offset);
+    layer_settings(IP, 1, columns, 6, LAYER_END_STREAM, offsets);
+    layer_slots.push_back(write_slot(CONTROL_ADDRESS, START | FLUSH));
+    push_at(11);
+    push_config(1'b0);
+
+    // next layer, pending behind the first
+    offsets.delete();
+    if (next_ip) begin
+      for (int column = 0; column < 2; column++) begin
+        offsets.push_back(NEXT_OFFSET + 24 * column);
+        for (int coordinate = 0; coordinate < 24; coordinate++)
+          u_memory.store_element(LAYER_END_STREAM, NEXT_OFFSET + 24 * column + coordinate,
+                                 {16'(coordinate), bf16_integer(next_b_value(coordinate, column))});
+      end
+      offsets.push_back(NEXT_OFFSET + 48);
+      layer_settings(IP, 2, 2, 24, LAYER_END_STREAM, offsets);
+    end else begin
+      for (int row = 0; row < 2; row++) begin
+        offsets.push_back(NEXT_OFFSET + 2 * row);
+        u_memory.store_element(LAYER_END_STREAM, NEXT_OFFSET + 2 * row, {16'd1, bf16_integer(2)});
+        u_memory.store_element(LAYER_END_STREAM, NEXT_OFFSET + 2 * row + 1, {16'd2, bf16_integer(2)});
+      end
+      offsets.push_back(NEXT_OFFSET + 4);
+      layer_settings(OP, 2, 9, 2, LAYER_END_STREAM, offsets);
+    end
+    push_at(13);
+    push_config(1'b1);
+
+    // row of the first layer
+    push_at(14);
+    if (bound)
+      fiber_words.push_back({16'd9, BF16_ONE});
+    push_fiber();
+    expect_fiber();
+    if (bound)
+      expect_error(STATUS_BOUND);
+
+    // fibers of the next layer
+    for (int fiber = 0; fiber < 2; fiber++) begin
+      push_at(29 + 16 * fiber);
+      if (next_ip) begin
+        for (int coordinate = 0; coordinate < 24; coordinate++)
+          fiber_words.push_back({16'(coordinate), BF16_ONE});
+      end else begin
+        fiber_words.push_back({16'd0, BF16_ONE});
+        fiber_words.push_back({16'd1, BF16_ONE});
+      end
+      push_fiber();
+    end
+
+    // rows of C
+    for (int row = 0; row < 2; row++) begin
+      if (next_ip) begin
+        for (int column = 0; column < 2; column++) begin
+          int sum;
+          sum = 0;
+          for (int coordinate = 0; coordinate < 24; coordinate++)
+            sum += next_b_value(coordinate, column);
+          fiber_words.push_back({16'(column), bf16_integer(sum)});
+        end
+      end else begin
+        fiber_words.push_back({16'd1, bf16_integer(4)});
+        fiber_words.push_back({16'd2, bf16_integer(4)});
+      end
+      expect_fiber();
+    end
+    push_sync();
+    play_case(name, 1'b0);
+  endtask
+
+  task automatic directed_layer_end();
+    int saved_gaps;
+    bit egress_withhold;
+    bit egress_jitter;
+    bit memory_withhold;
+    bit memory_jitter;
+
+    saved_gaps      = gap_percent;
+    egress_withhold = u_egress.withhold;
+    egress_jitter   = u_egress.jitter;
+    memory_withhold = u_memory.withhold;
+    memory_jitter   = u_memory.jitter;
+    gap_percent     = 0;
+    u_egress.configure(1'b0, 1'b0, seed);
+    u_memory.configure(1'b0, 1'b0, seed);
+    directed_played = 0;
+
+    layer_end("layer_end_op_empty", "layer_end_op_empty", 1'b0, 1'b0, LAYER_END_COLUMNS, LAYER_END_FILL);
+    layer_end("layer_end_op_bound", "layer_end_op_bound", 1'b0, 1'b1, LAYER_END_COLUMNS, LAYER_END_FILL);
+
+    // latency sweeps of the IP cases
+    for (int fill = SWEEP_FILL_FIRST; fill <= SWEEP_FILL_LAST; fill++)
+      layer_end($sformatf("layer_end_ip_empty_fill%0d", fill), "layer_end_ip_empty", 1'b1, 1'b0, SWEEP_COLUMNS, fill);
+    for (int fill = SWEEP_FILL_FIRST; fill <= SWEEP_FILL_LAST; fill++)
+      layer_end($sformatf("layer_end_ip_bound_fill%0d", fill), "layer_end_ip_bound", 1'b1, 1'b1, SWEEP_COLUMNS, fill);
+
+    if (directed_only != "" && directed_played == 0)
+      fail($sformatf("+directed=%s names no layer-end case", directed_only));
+
+    gap_percent = saved_gaps;
+    u_egress.configure(egress_withhold, egress_jitter, seed);
+    u_memory.configure(memory_withhold, memory_jitter, seed);
+    u_memory.set_latency(u_memory.LATENCY, u_memory.LATENCY);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Measurements
   // ---------------------------------------------------------------------------
   function automatic longint window_cycles();
@@ -1080,6 +1282,8 @@ module lazarette_spmm_tb;
     first_after_reset = 1'b0;
     after_reset_command = 1'b0;
     edge_zero         = -1;
+    edge_last         = 0;
+    edge_wanted       = -1;
     ingress_flits     = 0;
     first_cycle_flits = 0;
     first_cycle_command_flits = 0;
@@ -1106,6 +1310,8 @@ module lazarette_spmm_tb;
       seed = 32'd1;
     if (!$value$plusargs("max_cycles=%d", cycle_limit))
       cycle_limit = CYCLE_LIMIT;
+    if (!$value$plusargs("directed=%s", directed_only))
+      directed_only = "";
     random_state = (seed == 0) ? 32'h9E3779B9 : seed;
 
     // run settings
@@ -1163,6 +1369,7 @@ module lazarette_spmm_tb;
       "latency": directed_latency();
       "stream":  directed_replacement();
       "kchunk":  directed_full_flits();
+      "empty":   directed_layer_end();
       default: ;
     endcase
 

@@ -44,6 +44,8 @@ module memory_model #(
   bit           holding      = 1'b0;
   int           phase_left   = 0;
   logic [31:0]  random_state = 32'h1;
+  int           latency_least = LATENCY;
+  int           latency_span  = 1;
 
   // Expected request stream of a directed check, as {stream, line}
   bit           order_check  = 1'b0;
@@ -64,12 +66,28 @@ module memory_model #(
     phase_left = RELEASE_MIN;
   endtask
 
+  // A directed case can set its own fill latency, fixed or drawn for each
+  // request from shortest to longest. Fills still leave in request order, so
+  // a fill drawn shorter than the one before it follows that one.
+  task automatic set_latency(input int shortest, input int longest);
+    latency_least = shortest;
+    latency_span  = longest - shortest + 1;
+  endtask
+
   task automatic clear_lines();
     lines.delete();
   endtask
 
   task automatic store_line(input logic [15:0] stream, input logic [15:0] line, input logic [511:0] data);
     lines[{stream, line}] = data;
+  endtask
+
+  // One element at an element offset of a stream's region
+  task automatic store_element(input logic [15:0] stream, input int offset, input logic [31:0] element);
+    logic [511:0] data;
+    data = read_line({stream, 16'(offset / 16)});
+    data[32 * (offset % 16) +: 32] = element;
+    lines[{stream, 16'(offset / 16)}] = data;
   endtask
 
   // From check_order until order_done, every request must be the next one
@@ -175,7 +193,10 @@ module memory_model #(
         outstanding_now = outstanding_now + 1;
         requests <= requests + 1;
         pending_key.push_back({w_req_data[47:32], 4'h0, w_req_data[11:0]});
-        pending_due.push_back(cycle + LATENCY);
+        if (latency_span > 1)
+          pending_due.push_back(cycle + latency_least + longint'(next_random() % latency_span));
+        else
+          pending_due.push_back(cycle + latency_least);
         if (jitter)
           credit_due.push_back(cycle + CREDIT_DELAY + longint'(next_random() % JITTER_SPAN));
         else

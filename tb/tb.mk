@@ -2,6 +2,7 @@
 # tb.mk : build and run the top-level testbench
 # ---------------------------------------------------------------------------
 
+TB_MAKEFILE   := $(lastword $(MAKEFILE_LIST))
 TB_TOP        := lazarette_spmm_tb
 TB_DIR        := build/tb
 TB_BINARY     := $(TB_DIR)/obj/V$(TB_TOP)
@@ -46,3 +47,33 @@ bench: $(TB_BINARY)
 	  fi; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Bench at 12 lanes
+# ---------------------------------------------------------------------------
+# The RTL is copied with the top's LANES default set to 12, because the bench
+# overrides no parameter. Only the empty run is played, on cases generated
+# for 12 lanes.
+TB_LANES12_DIR   := build/tb-lanes12
+TB_LANES12_RTL   := $(addprefix $(TB_LANES12_DIR)/,$(TB_RTL_FILES))
+TB_LANES12_CASES := $(TB_LANES12_DIR)/cases
+TB_LANES12_RUNS  := empty
+
+.PHONY: bench-lanes12
+
+$(TB_LANES12_DIR)/%.sv: %.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TB_LANES12_DIR)/rtl/lazarette_spmm.sv: rtl/lazarette_spmm.sv
+	@mkdir -p $(@D)
+	sed 's/^\( *parameter int LANES *= *\)6\b/\112/' $< > $@
+	@grep -q '^ *parameter int LANES *= *12\b' $@ || { echo "bench-lanes12: no LANES default to set in $<"; rm -f $@; exit 1; }
+
+$(TB_LANES12_CASES)/empty/counts.hex: $(wildcard model/*.py)
+	@mkdir -p $(TB_LANES12_CASES)
+	python3 model/cases.py --lanes 12 --out $(TB_LANES12_CASES) --quiet
+
+bench-lanes12: $(TB_LANES12_RTL) $(TB_LANES12_CASES)/empty/counts.hex
+	$(MAKE) -f $(TB_MAKEFILE) bench TB_DIR=$(TB_LANES12_DIR) TB_RTL_FILES="$(TB_LANES12_RTL)" \
+	  TB_CASES=$(TB_LANES12_CASES) TB_RUNS="$(TB_LANES12_RUNS)"
