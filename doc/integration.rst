@@ -203,7 +203,9 @@ the specification's 50 ps.
 =============
 
 Each data, valid and credit port has one flop at the pin, with only buffers
-and hold delay cells between the pin and the flop. The block expects the time
+and hold delay cells between the pin and the flop. The ``e_out_credit`` flop
+also has its synchronous reset gate in front of it, which voids a pulse during
+reset, and the timing models include that gate. The block expects the time
 outside the block listed below, counted from the reference edge at the
 registers' mean clock arrival (constraints of ``func`` and ``shift``, from the
 block specification, section 9).
@@ -258,7 +260,8 @@ at which ``rst_n`` is sampled high.
 Edge            Behaviour
 =============== ==============================================================
 n               ``rst_n`` is sampled low and the registered reset is set
-n+1             ``w_in_credit``, ``w_req_valid`` and ``e_out_valid`` are low
+n+1             the port flops are cleared, so the outputs read low, and data
+                0, when sampled at edge n+2 and later
 0               ``rst_n`` is sampled high and the registered reset clears
 1 and later     ingress flits and credit pulses are accepted
 =============== ==============================================================
@@ -271,12 +274,14 @@ Group          Ports                              During reset and right after i
 Ingress        ``w_in_valid``, ``w_in_kind``,     ignored while the registered reset is set, and a
                ``w_in_last``, ``w_in_data``       flit sampled at edge 1 or later is accepted
 Credit inputs  ``w_req_credit``, ``e_out_credit`` a pulse while the registered reset is set is void
-Ingress credit ``w_in_credit``                    low from edge n+1, then a pulse for each slot freed
-                                                  after reset (the host starts with all 4 credits)
-Line request   ``w_req_valid``, ``w_req_data``    valid low and data 0 from edge n+1, and no fill
-                                                  answers a request outstanding at reset
-Egress         ``e_out_valid``, ``e_out_kind``,   valid low and the other outputs 0 from edge n+1
-               ``e_out_last``, ``e_out_data``,
+Ingress credit ``w_in_credit``                    low when sampled at edge n+2 and later, then a
+                                                  pulse for each slot freed after reset (the host
+                                                  starts with all 4 credits)
+Line request   ``w_req_valid``, ``w_req_data``    valid low and data 0 when sampled at edge n+2 and
+                                                  later, and no fill answers a request outstanding
+                                                  at reset
+Egress         ``e_out_valid``, ``e_out_kind``,   valid low and the other outputs 0 when sampled at
+               ``e_out_last``, ``e_out_data``,    edge n+2 and later
                ``e_out_count``
 Scan outputs   ``scan_out``                       not reset, each follows the last flop of its chain
 Scan inputs    ``scan_en``, ``scan_in``           ``scan_en`` is held at 0 in functional operation,

@@ -102,6 +102,10 @@ Kind Name         Contents                                         Credit
 
 A packet is one or more flits of one kind, the last with ``w_in_last`` high.
 A fill is always a single flit, and its ``w_in_last`` is not read.
+Configuration, stationary and kind-3 packets are sent whole, with no flit of
+another packet between their flits. A fill may come between any two flits.
+The engine can deadlock otherwise, because a readback holds the egress port
+until its configuration packet ends (section 5).
 
 Stationary fibers
 -----------------
@@ -114,7 +118,8 @@ that flit. An empty fiber is one flit of 16 empty slots.
 Stationary packets are held in order until a layer consumes them (section 8).
 A layer takes exactly as many stationary fibers as its dataflow needs. The
 fibers of the next layer may be sent once the current layer has received all
-of its own, and they are held until that layer starts.
+of its own and the next layer's ``START`` has been sent, and they are held
+until that layer starts.
 
 Fills
 -----
@@ -146,9 +151,11 @@ Slot bits 29:26 are ignored. Writes to ``LANES``, to ``STATUS`` bits 1:0 and
 A write of 1s to ``STATUS`` clears those sticky bits at once, in slot order,
 and has no shadow.
 A read after a write to the same register in the same packet returns the new
-value. When the packet's last flit has been processed, and the packet held at
-least one read, a readback packet is sent (section 9). A read of an address
-that is not in the map returns 0.
+value. A packet with at least one read is answered by one readback packet
+(section 9). Its elements leave as the reads are processed, and it holds the
+egress port until the packet's last flit has been processed. Readback packets
+leave in the order of their configuration packets. A read of an address that
+is not in the map returns 0.
 
 Register map
 ------------
@@ -160,7 +167,7 @@ Address     Name             Reset Function
 =========== ================ ===== ==========================================
 10'h000     ``CONTROL``      0     bit 0 ``START``: request a layer start;
                                    bit 1 ``FLUSH``: invalidate the cache at
-                                   that start. Both read back as 0.
+                                   that start. The register reads 0.
 10'h001     ``DATAFLOW``     0     bits 1:0 dataflow (0 IP, 1 OP, 2 Gust);
                                    bit 2 variant (0 M-stationary,
                                    1 N-stationary)
@@ -237,15 +244,25 @@ Layers
 ------
 
 A layer is one pass of the engine over one tile of A, B and C. Writing
-``CONTROL.START`` requests a layer. When no layer is active, the shadow
-registers are copied to the active set and the layer begins. A start that is
-requested while a layer runs is taken when that layer ends. A second request
-before then is merged with the first.
+``CONTROL.START`` requests a layer. A start is taken when no layer is active,
+the previous layer's error packet has been passed to egress and, if the start
+invalidates the cache, every outstanding fill has arrived. On an idle engine
+this is the cycle after its slot at the earliest. The shadow registers are
+then copied to the active set and the layer begins. Until then ``STATUS``
+shows ``PENDING``, and shadow writes processed before the start is taken take
+effect at that start. A second request before then is merged with the first.
+
+A layer ends when its last result element has been passed to the egress port
+and the walk over the streamed fibers of its last pass has ended, whichever
+is later. ``BUSY`` falls then, while the last result flit can still wait for
+an egress credit. A pass with no live lane can send its result before its walk
+has ended, so the walk can end last.
 
 A layer starts with an illegal setting when the dataflow is 3, any of the three
 dimensions is 0 (even one that the dataflow does not use), or the streamed
 fiber count exceeds 64. It then sets ``STATUS.BAD_CFG``, takes no fiber, sends
-no result and ends at once with its error packet. ``FLUSH`` written without
+no result and ends in the cycle it is taken, with ``BUSY`` never set. Its
+error packet is sent after that, and the next start waits for it. ``FLUSH`` written without
 ``START`` does nothing, and a flush that belongs to an illegal start waits for
 the next legal one.
 
@@ -253,8 +270,8 @@ For the N variants, ``DIM_M``, ``DIM_N`` and ``DIM_K`` describe the operands as
 sent, so ``DIM_M`` is then the number of columns of C. A streamed fiber whose
 end offset is not above its start offset is empty.
 
-The cache is invalidated at a layer start whose ``STREAM_ID`` differs from the
-previous layer's, or that has ``CONTROL.FLUSH`` set. The layer waits for every
+The cache is invalidated at a layer start whose ``STREAM_ID`` differs from that
+of the last legal layer, or that has ``CONTROL.FLUSH`` set. The layer waits for every
 outstanding fill before it invalidates. Reset also invalidates the cache.
 
 Dataflows
@@ -313,7 +330,8 @@ Summation order
 The sums are formed in a fixed order, so that results are bit-exact.
 
 1. The lanes of a chunk are reduced by a binary tree whose left subtree holds
-   the first ceil(n/2) of its n lanes. For ``LANES`` = 6 the tree is
+   the first ceil(n/2) of its n lanes, where n is ``LANES`` for every chunk,
+   also a chunk with fewer elements. For ``LANES`` = 6 the tree is
    ((0+1)+2)+((3+4)+5), and for 8 it is ((0+1)+(2+3))+((4+5)+(6+7)). A lane
    with no product in a window, or no element, contributes nothing, and a node
    with one input passes it on.
@@ -367,16 +385,22 @@ configuration packet, in slot order, with the register address (zero-extended)
 in the coordinate field and the register value in the value field. It is
 packed four elements a flit like a result fiber, with ``e_out_last`` on its
 final flit. An error packet (kind 2) is one flit of one element, {16'h0006,
-``STATUS``} with ``BUSY`` and ``PENDING`` read as 0. It is sent after the last
+``STATUS``}, with ``STATUS`` as read when the packet is sent and ``BUSY`` and
+``PENDING`` read as 0. It is sent after the last
 result fiber of a layer during which an error event occurred, even when that
 sticky bit was already set. An illegal start counts as a layer without result
 fibers. An error event while no layer is active only sets ``STATUS``. Whether
 an event caused by a flit that arrives after a layer's last stationary fiber,
-and before its last result fiber is sent, is reported with that layer is
-free.
+and before its last result fiber is sent, is reported with that layer, with
+the next one, or only in ``STATUS`` is free. Whether an event caused by a flit
+falls in a layer begun by a ``START`` in the configuration flit just before it
+is also free.
 
 Packets of different kinds never interleave. A readback packet is sent between
 two result fibers, and where it falls relative to the result fibers is free.
+Its elements leave as the reads are processed, and result fibers and error
+packets wait behind it until its configuration packet's last flit has been
+processed (section 5).
 An error packet follows the last result fiber of its layer and precedes the
 first of the next layer.
 
@@ -393,7 +417,9 @@ the first rising edge at which ``rst_n`` is sampled high.
 Edge      Behaviour
 ========= ===================================================================
 n (low)   ``rst_n`` is sampled low; the registered reset is set at edge n
-n+1       ``w_in_credit``, ``w_req_valid`` and ``e_out_valid`` are low
+n+1       the port flops are cleared, so ``w_in_credit``, ``w_req_valid``
+          and ``e_out_valid`` read low, and the data outputs 0, when
+          sampled at edge n+2 and later
 0         ``rst_n`` is sampled high; the registered reset clears at edge 0
 after 0   a flit sampled at edge 1 or later is accepted
 ========= ===================================================================

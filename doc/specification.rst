@@ -220,7 +220,9 @@ registers with a common enable.
 =========
 
 One IP result without contention must reach the east port at most 22 cycles
-after its last operand enters the west port. The budget at ``LANES`` = 6 or 8
+after its last operand enters the west port, counted from the edge that
+samples the last operand's flit at the west port to the edge that samples the
+result's first flit at the east port. The budget at ``LANES`` = 6 or 8
 (three tree levels) is given below.
 
 =========================================================== ======
@@ -250,7 +252,16 @@ still holds. The ``latency`` testbench run measures all three orders.
 In IP with B resident, the cache delivers one line a cycle and every lane
 multiplies once a cycle, so the engine takes ``LANES`` products a cycle. The
 next chunk's stationary elements are loaded while the current chunk streams,
-so a row change costs no cycle. In OP and Gust the product rate is bounded by
+but a chunk still takes one cycle more than its windows, and at least 6
+cycles at ``LANES`` = 6 (9 at 12). A row of one chunk over 64, 16 or 8
+one-line columns therefore takes 65, 17 or 9 cycles at 6 and at 12 lanes, and
+with fewer than 5 columns at 6 lanes (8 at 12) the lanes are idle for part of
+each row. A chunk that reads stored partial sums (the second chunk of a row
+and later) waits for the previous pass's last write, so a row of two chunks
+over 64 columns takes about 135 cycles at 6 lanes instead of 130. In OP with B
+resident, a pass takes about 6 cycles more than the entries that it merges
+(about 102 cycles for 96 entries and 390 for 384). These counts come from
+trial tp-1 (``runs/throughput.rst``). In OP and Gust the product rate is bounded by
 the root at one element a cycle, except where the tree adds matching heads.
 Gust with fully overlapping fibers keeps every lane busy, because each lane
 holds two line buffers. Streaming B through the cache is bounded at half a
@@ -316,7 +327,9 @@ derate, about 810 ps remain for logic and wire, or about 24 LVT gate levels at
 SS. No FP32 add fits one stage, so every add has two.
 
 The west ports have 400 ps outside the block and the east ports 500 ps, so
-each port has exactly one flop at the pin and no logic before or after it. The
+each port has exactly one flop at the pin and no logic before or after it,
+apart from the synchronous reset gate in front of the ``e_out_credit`` flop,
+which voids a credit pulse during reset. The
 SRAM clock-to-output (218 ps typical, 240 ps derated) is followed by a
 register before any logic. Flops and clock buffers are LVT, and SLVT is held
 to 28% of the cells. In ``shift`` the period is 10 ns, and the ports are held

@@ -26,10 +26,10 @@ from its full `signoff run` with `--record` (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 at 6 lanes) | pass-10 sign-off `bench`, `82318e4` |
-| OP merge at the root | >= 0.95 | 1.00 | pass-10 sign-off `bench`, `82318e4` |
+| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 products a cycle at 6 lanes, `workload` case) | pass-10 sign-off `bench`, `82318e4` |
+| OP merge at the root | >= 0.95 | 1.00 result elements a cycle in the final pass (`merge` case) | pass-10 sign-off `bench`, `82318e4` |
 | IP latency | <= 22 cycles | 19 | pass-10 sign-off `bench`, `82318e4` |
-| Gust products per lane a cycle (own goal) | >= 0.95 | 0.97 | pass-10 sign-off `bench`, `82318e4` |
+| Gust products per lane a cycle (own goal) | >= 0.95 | 0.97 (5.81 products a cycle, `gust` case) | pass-10 sign-off `bench`, `82318e4` |
 | Bench, coverage, mutants | pass | PASS; two mutant survivors argued equivalent (`runs/function.rst`) | pass-10 sign-off, `82318e4` |
 | Lane count | 6 to 12, nearest 52,000 cells | 6 (`size` PASS) | pass-10 sign-off, `82318e4` |
 | Placed setup at SS | -50 ps or better | -46.6 ps | pass-10 placement, `82318e4` |
@@ -45,6 +45,20 @@ from its full `signoff run` with `--record` (`runs/signoff.csv`).
 | Static IR drop | within 3% | 1.85% (VDD), 1.68% (VSS); power 111.1 mW at SS | pass-10 sign-off `ir`, `power`, `82318e4` |
 | DRC and LVS | clean | PASS both | pass-10 sign-off, `82318e4` |
 | Scan chains, control outputs after reset, views | pass | SCAN PASS, XPROP PASS, `make views` PASS | pass-10 own checks, `82318e4` |
+
+The throughput rows are measured by the bench, each on one case of
+`tests/cases` (`tb/README.rst`, section 4). IP counts lane products over the
+`workload` case, 64 rows of one chunk over 64 resident one-line columns with
+every lane matching in every window, from the first measured ingress flit to
+the last result flit. The OP row counts the result elements of the `merge`
+case's final pass, which merges 496 stored sums (16 rows of 31), from its
+first to its last result flit, so the pass's start is not in it. Gust counts
+lane products over the `gust` case's 64 rows of `LANES` resident fibers with
+identical coordinates. Other shapes are slower. A row of one chunk takes one
+cycle more than its windows (at least 6 cycles at 6 lanes), a row of two
+chunks over 64 columns gives 0.95 products per lane a cycle, and an OP pass
+takes about 6 cycles more than its entries, or 0.94 elements a cycle at 96
+entries (trial tp-1, `runs/throughput.rst`).
 
 ## Closed
 
@@ -108,6 +122,7 @@ count redoes the flow from synthesis.
 |---|---|
 | `make ci` | The test command of CI: model tests, case check, sign-off of function (lock, design, bench, mutants, coverage), the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make bench` | Builds the bench with Verilator and runs its twelve runs |
+| `make bench-lanes12` | The bench's `empty` run, with its layer-end cases, at 12 lanes on a copy of the RTL |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make synth`, `make floorplan`, `make place` | The flow stages, redone when their inputs' content changes |
 | `make cts`, `make global_route`, `make detailed_route`, `make route`, `make final` | Clock tree, global route, detailed route (after the memory check), the ECO and fill (with `ECO_IN_PATH=0`, fill of the detailed route's database), and final report and GDS |
