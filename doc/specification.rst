@@ -33,7 +33,10 @@ given in section 4 at every lane count.
 The RTL is frozen at commit 7ad6ca3, the RTL of the first pass to GDS. From
 then on, coverage runs in CI with the bench and the mutants, and an RTL change
 needs a reason from a report, the review or a failing test, recorded in its
-commit.
+commit. One change followed, at commit 09ec98a: a layer ends only when the
+walk over the streamed fibers of its last pass has ended as well as its last
+result, because a pass with no live lane let the next layer start while the
+walk still ran (``runs/twelfth_pass.rst``).
 
 2 Dataflows
 ===========

@@ -64,9 +64,11 @@ pass-11b  7ad6ca3 6       GDS, sign-off    +1.8     0           +1.9   0        
 cts-12    7ad6ca3 6       clock tree trial -        -           -118.6 -        -    -         ``eleventh_pass.rst``
 cts-13    7ad6ca3 6       clock tree trial -        -           -69.7  -        -    -         ``eleventh_pass.rst``
 pass-12   7ad6ca3 6       global route     +8.0     0           -      0        -    21,490    ``eleventh_pass.rst``
+tp-1      09ec98a 6, 12   bench trial      -        -           -      -        -    -         ``throughput.rst``
+pass-13   09ec98a 6       GDS, sign-off    +10.4    0           +0.1   0        0    21,799    ``twelfth_pass.rst``
 ========= ======= ======= ================ ======== =========== ====== ======== ==== ========= ====================
 
-The commit is that of the RTL. The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its third pass. The flow of place-6a is that of commit
+The commit is that of the RTL. Pass-13's flow is that of commit ``54320cf``, and its WNS and hold are its full sign-off run's (SS and FF, ``func``). The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its third pass. The flow of place-6a is that of commit
 8ae6018 (core 372 x 186 um), of place-6b that of commit 222e552 (core 346 x
 173 um), of place-7a and place-8a that of their own commits (same core), and
 of place-8b and pass-1 that of their own commit (core 353 x 177 um). The flow

@@ -15,7 +15,8 @@ gave each figure. Run records are the other files of this folder, and
 
 * Specification, interface datasheet and design review table
   (``doc/``); the bit-exact reference model and its generated cases.
-* Full-size RTL with all ten macros, frozen at commit ``7ad6ca3``; the lane
+* Full-size RTL with all ten macros, frozen at commit ``7ad6ca3`` and changed
+  once since, at ``09ec98a`` (layer end); the lane
   count (six lanes, ``sizing.rst``); the outline (die 64,822 um2), which the
   locked limits hold as a goal.
 * The self-checking bench: twelve runs pass with coverage and mutants; it
@@ -50,11 +51,26 @@ gave each figure. Run records are the other files of this folder, and
   own checks beside the whole sign-off run; release 1.0 (commit ``58e45f3``,
   run pass-6), not signed off.
 * CI on a clean checkout with an empty HOME (``.ci/run``).
+* The layer end of an IP layer whose last pass has no live lane (commit
+  ``09ec98a``): the fault and its directed cases, which fail on the RTL
+  before the change and pass after it at 6 and 12 lanes
+  (``twelfth_pass.rst`` sections 1 to 3).
 * The block is one flat level with no hardened partition, so timing across a
   hierarchy does not apply (sign-off ``levels``: not applicable).
 
 2 Open
 ======
+
+Run pass-13 (``twelfth_pass.rst``) is ``make signoff`` from an empty
+``build/`` of the RTL of commit ``09ec98a``, which ends a layer only when the
+walk of its last pass has ended as well as its last result, with the flow of
+commit ``54320cf``. It supersedes every layout figure below. Its sign-off
+run ends SIGNOFF OPEN (27 groups pass, ``electrical`` open) with setup met at SS (+10.4 ps, after the ECO's 764 flavor
+swaps from -42.0 ps), hold met at SS, TT and FF (+9.9, +3.7, +0.1 ps), DRC,
+LVS, IR (1.78% and 1.66%) and clocks passing. Open are slew (342.6 ps against
+320 on 11 pins at SS in both modes, 5 of them on the trunk net
+``clknet_2_1_0_clk`` and 6 on single-load data nets) and utilization (49.8%).
+The figures below are of the RTL before that change (``7ad6ca3``).
 
 Run pass-10 (``ninth_pass.rst``, ``make signoff`` on a clean checkout of
 commit ``82318e4``, the build of release 1.1) supersedes the pass-8 figures

@@ -7,44 +7,45 @@ inner-product, outer-product or Gustavson dataflow, stationary on either
 operand. It is hardened as one flat ASAP7 macro, `lazarette_spmm`, at 1.0 GHz
 with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 
-![Final layout of run pass-10: macros, the units' cells by colour, and the pin edges](runs/layout_overview.png)
+![Final layout of run pass-13 (make layout-image-overview): macros, the units' cells by colour, and the pin edges](runs/layout_overview.png)
 
-The design is **not signed off**. Run pass-10 is `make signoff` on a clean
-checkout of commit `82318e4` with an empty `build/`; its full sign-off run
-ends **SIGNOFF OPEN** (26 groups pass; setup and slew open), and its own
-checks pass except final-checks (utilization). Release 1.1 is commit `82318e4`, built by
-pass-10: `signoff run --release` ends SIGNOFF FAIL on the same two groups (section Release).
-Run pass-11b, pass-11's detailed route with the ECO of commit `78a19d7`,
-meets setup at SS (+1.8 ps) in its full sign-off run; slew on 3 clock-trunk
-pins and utilization stay open (`runs/eleventh_pass.rst`).
+The design is **not signed off**. Run pass-13 is `make signoff` from an
+empty `build/` of the current RTL (commit `09ec98a`, in which a layer ends
+only when the walk of its last pass has ended too) with the flow of commit
+`54320cf`. Its full sign-off run ends **SIGNOFF OPEN** (27 groups pass): every group passes except
+`electrical`, whose slew miss (342.6 ps against 320 on 11 pins at SS) stands
+in `signoff/pending`, and the project's own checks pass except final-checks
+(utilization 49.8%). Setup and hold are met at every corner in both modes.
+Pass-13 is no release: release 1.1 remains commit `82318e4`, built on the RTL
+before the layer-end change (section Release).
 
 ## Targets and results
 
-Figures come from run pass-10 (commit `82318e4`, RTL `7ad6ca3`,
-`runs/ninth_pass.rst`) unless the row names another run; sign-off figures
-from its full `signoff run` with `--record` (`runs/signoff.csv`).
+Figures come from run pass-13 (RTL `09ec98a`, flow `54320cf`,
+`runs/twelfth_pass.rst`) and its full `signoff run` with `--record`
+(`runs/signoff.csv`), unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 products a cycle at 6 lanes, `workload` case) | pass-10 sign-off `bench`, `82318e4` |
-| OP merge at the root | >= 0.95 | 1.00 result elements a cycle in the final pass (`merge` case) | pass-10 sign-off `bench`, `82318e4` |
-| IP latency | <= 22 cycles | 19 | pass-10 sign-off `bench`, `82318e4` |
-| Gust products per lane a cycle (own goal) | >= 0.95 | 0.97 (5.81 products a cycle, `gust` case) | pass-10 sign-off `bench`, `82318e4` |
-| Bench, coverage, mutants | pass | PASS; two mutant survivors argued equivalent (`runs/function.rst`) | pass-10 sign-off, `82318e4` |
-| Lane count | 6 to 12, nearest 52,000 cells | 6 (`size` PASS) | pass-10 sign-off, `82318e4` |
-| Placed setup at SS | -50 ps or better | -46.6 ps | pass-10 placement, `82318e4` |
-| Outline | about 2:1, at most 64,822 um2 | 357.3 x 181.4 um (64,822 um2) | pass-10, `82318e4` |
-| Utilization | 46 +- 2% | **49.7% on the final database (open, own check)** | pass-10 `final-checks`, `82318e4` |
-| SLVT share | at most 28% | 7.1% | pass-10 `final-checks`, `82318e4` |
-| Detailed route | no violation | 0 after 6 passes, 1 h 16 min at 14 threads, 48.9 GB; 1,181,182 um | pass-10, `82318e4` |
-| Setup at SS, extracted | met | +1.8 ps (met; pass-10 without the ECO: -5.5 ps on 13 endpoints) | pass-11b sign-off `slack`, ECO of `78a19d7` on the route of `d90060f` |
-| Hold at SS, TT, FF, both modes | met | +8.8, +6.8, +1.9 ps (met) | pass-10 sign-off `slack`, `82318e4` |
-| Slew and capacitance | Liberty's and the SDC's | **378.4 ps against 320 on 3 clock-trunk pins at each corner (open)**; no capacitance miss | pass-10 sign-off `electrical`, `82318e4` |
-| Port registers from the mean clock arrival | within 50 ps | 39.1, 33.9, 31.2 ps at SS, TT, FF | pass-10 sign-off `clocks`, `82318e4` |
-| Clock-pin slew at TT | at most 60 ps | 53.4 ps (met) | pass-10 sign-off `clocks`, `82318e4` |
-| Static IR drop | within 3% | 1.85% (VDD), 1.68% (VSS); power 111.1 mW at SS | pass-10 sign-off `ir`, `power`, `82318e4` |
-| DRC and LVS | clean | PASS both | pass-10 sign-off, `82318e4` |
-| Scan chains, control outputs after reset, views | pass | SCAN PASS, XPROP PASS, `make views` PASS | pass-10 own checks, `82318e4` |
+| IP products per lane a cycle (`lane_utilization`) | >= 0.95 | 0.98 (5.88 products a cycle at 6 lanes, `workload` case) | pass-13 sign-off `bench` |
+| OP merge at the root | >= 0.95 | 1.00 result elements a cycle in the final pass (`merge` case) | pass-13 sign-off `bench` |
+| IP latency | <= 22 cycles | 19 | pass-13 sign-off `bench` |
+| Gust products per lane a cycle (own goal) | >= 0.95 | 0.97 (5.81 products a cycle, `gust` case) | pass-13 sign-off `bench` |
+| Bench, coverage, mutants | pass | PASS; two mutant survivors argued equivalent (`runs/function.rst`) | pass-13 sign-off; CI rehearsal at `54320cf` |
+| Lane count | 6 to 12, nearest 52,000 cells | 6 (`size` PASS) | pass-13 sign-off |
+| Placed setup at SS | -50 ps or better | **-110.3 ps (not met; the flow's report after placement, placement parasitics)** | pass-13 placement |
+| Outline | about 2:1, at most 64,822 um2 | 357.3 x 181.4 um (64,822 um2) | pass-13 |
+| Utilization | 46 +- 2% | **49.8% on the final database (open, own check)** | pass-13 `final-checks` |
+| SLVT share | at most 28% | 8.1% | pass-13 `final-checks` |
+| Detailed route | no violation | 0 after 8 passes, 1 h 31 min at 14 threads, 48.7 GB; 1,286,680 um | pass-13 |
+| Setup at SS, extracted | met | +10.4 ps (met); -42.0 ps before the ECO's 764 flavor swaps | pass-13 sign-off `slack` |
+| Hold at SS, TT, FF, both modes | met | +9.9, +3.7, +0.1 ps (met) | pass-13 sign-off `slack` |
+| Slew and capacitance | Liberty's and the SDC's | **342.6 ps against 320 on 11 pins at SS, both modes (open)**; TT and FF met; no capacitance or fanout miss | pass-13 sign-off `electrical` |
+| Port registers from the mean clock arrival | within 50 ps | 35.5, 28.4, 25.9 ps at SS, TT, FF | pass-13 sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 33.2 ps (met) | pass-13 sign-off `clocks` |
+| Static IR drop | within 3% | 1.78% (VDD), 1.66% (VSS); power 112.5 mW at SS | pass-13 sign-off `ir`, `power` |
+| DRC and LVS | clean | PASS both | pass-13 sign-off |
+| Scan chains, control outputs after reset, views | pass | SCAN PASS, XPROP PASS, `make views` PASS | pass-13 own checks |
 
 The throughput rows are measured by the bench, each on one case of
 `tests/cases` (`tb/README.rst`, section 4). IP counts lane products over the
@@ -62,37 +63,34 @@ entries (trial tp-1, `runs/throughput.rst`).
 
 ## Closed
 
-Specification, datasheets, reference model, RTL (frozen at `7ad6ca3`) and
-its bench; constraints for `func` and `shift`; floorplan, pins, grid and
-scan; the flow to a routed GDS with no router violation; the clock tree,
-which meets clock-pin slew and port-register skew; repair after global
-route, which meets hold at every corner in both modes; the views with their
-read-back; `make signoff` from a clean checkout; setup at SS through the
-ECO on the routed database (pass-11b); CI (rehearsal of `.ci/run` on a clean
-clone with an empty HOME at commit `78a19d7`: exit 0, 2,587 s; later commits change records only). Full list with runs:
-`runs/status.rst`.
+Specification, datasheets, reference model, RTL and its bench, with the
+layer-end change of commit `09ec98a` and its directed cases; constraints for
+`func` and `shift`; floorplan, pins, grid and scan; the flow to a routed GDS
+with no router violation, with the ECO on the routed database in its path;
+setup and hold at every corner in both modes on pass-13; the clock tree,
+which meets clock-pin slew and port-register skew; the views with their
+read-back; `make signoff` from a clean checkout (pass-13: 3 h 52 min from
+synthesis to GDS); CI (rehearsal of `.ci/run` on a clean clone with an empty
+HOME at commit `54320cf`: exit 0, 1,051 s; later commits change records
+only). Full list with runs: `runs/status.rst`.
 
 ## Open
 
-* Slew on 3 clock-trunk pins (378.4 ps against 320, pass-10 and pass-11b):
-  the global router lowers the trunk net's layers below the clock range
-  where the grid's M6 strap pairs take every M6 track of a row. Commit
-  `e2bc121` puts the M6 straps half a pitch apart; in run pass-12, on that
-  grid, the net's worst load slew at global route is 260.8 ps (pass-11:
-  474.7 ps), and the global route ends with no slew miss and setup at
-  +8.0 ps at its estimate. Pass-12 was stopped in its detailed route's
-  third pass (first two: 53,899 and 8,124 violations, as pass-10's), so its
-  ECO and sign-off have not run (`runs/eleventh_pass.rst` section 4).
-* Utilization 49.7% against 46 +- 2 (own final-checks). The hold cells
-  after global route were nearly all for registers below the same trunk
-  net (trial cts-12); on pass-12's grid that repair adds 1,056 hold cells
-  instead of 3,086, which leaves about 49.3% by reckoning. The tree
-  stage's own 7,119 hold cells, from the gate trunk's short common path
-  with the register tree, are the rest (`runs/eleventh_pass.rst` section 5).
-* The ECO in the path to GDS (setup by threshold-voltage swaps on the
-  routed database) has reached sign-off once, on pass-11b, which is no
-  build of a single commit; no `make signoff` from a clean checkout has yet
-  run it.
+* Slew 342.6 ps against 320 on 11 pins at SS in both modes (pass-13; TT
+  and FF met). Five are inputs on the clock trunk net `clknet_2_1_0_clk`
+  (worst 325.7 ps), whose global route went below the clock layers in
+  pass-11 (its layers in pass-13 were not read), and six are data pins on single-load nets driven by small cells,
+  which the repair after global route saw within the limit at its estimate
+  and the ECO's flavor swaps do not change (`signoff/pending`).
+* Utilization 49.8% against 46 +- 2 (own final-checks). The tree stage's
+  7,040 hold cells, from the gate trunk's short common path with the
+  register tree, are most of the excess (`runs/eleventh_pass.rst` section 5).
+* Placed setup at SS is -110.3 ps against the -50 ps of the targets table
+  in pass-13; the repairs of the later stages meet setup.
+* The directed layer-end cases for an IP layer that follows rest on a
+  one-cycle coincidence, found by a sweep of fill latencies, so a change of
+  two cycles in the engine's timing could move it out of the sweep
+  (`runs/twelfth_pass.rst` section 3).
 * Detailed routing needs about 49 GB: this 47 GB machine routes with swap
   files added by hand.
 
@@ -103,7 +101,9 @@ is commit `82318e4`, built by run pass-10 (`make signoff` on a clean
 checkout with an empty `build/`, views included); it is **not signed off**:
 its sign-off run ends SIGNOFF OPEN and `signoff run --release` on the same
 build ends **SIGNOFF FAIL** (exit 1; 27 groups pass; `slack` and
-`electrical` fail), `runs/ninth_pass.rst` section 8.
+`electrical` fail), `runs/ninth_pass.rst` section 8. Both releases carry the
+RTL before the layer-end change. Pass-13 is a build of the current RTL, and
+no release has been made from it.
 
 ## Use
 
