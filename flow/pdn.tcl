@@ -43,9 +43,16 @@ foreach {layer width spacing pitch offset} $straps {
     -pitch $pitch -offset $offset
 }
 
+# The M1 and M2 rails overlap along each row, and a default via array
+# between them puts a V1 cut every 36 nm of the rail: 5.6 million cuts. The
+# detailed router loads every fixed cut of its routing window into the
+# window's checker, and keeps each window's data until a whole batch of
+# windows is done, so these cuts set much of its memory. One cut every
+# 0.54 um (the row height) leaves 0.7 million.
+#
 # Default via arrays between M6 and M7, and between M8 and M9, break the cut
 # spacing rules (V6 at 45 nm, V8 in the GDS), so their cut pitch is set.
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
