@@ -13,11 +13,15 @@ ECO_ODB     := $(ECO_DIR)/5_4_eco.odb
 # The ECO's detailed route has the machine to itself, as the route has.
 ECO_THREADS ?= $(ROUTE_CORES)
 
-# Peak memory in GB of detailed routing, with the swap counted (run pass-2,
-# 47.7 GB at 8 threads). The ECO's detailed route keeps the old wires as fixed
-# shapes in every routing window, and on pass-2's database its first pass grew
-# at the full route's rate, so it is given the same need.
-ROUTE_MEMORY_GB ?= 49
+# Peak memory in GB of detailed routing, rounded up, with the swap counted
+# (run pass-14t, 14 threads: 43,183,720 kB resident, or 41.2 GB in the unit of
+# scripts/check_memory.sh, 1,048,576 kB). The router holds each routing
+# window's data until its whole batch of windows is done, so the need follows
+# the routed area and the fixed shapes in it (flow/pdn.tcl), not the thread
+# count. The ECO's detailed route keeps the old wires as fixed shapes in
+# every routing window, and on pass-2's database its first pass grew at the
+# full route's rate, so it is given the same need.
+ROUTE_MEMORY_GB ?= 42
 ECO_MEMORY_GB   ?= $(ROUTE_MEMORY_GB)
 
 CHECK_MEMORY := $(FLOW_ROOT)/scripts/check_memory.sh

@@ -207,8 +207,8 @@ $(CTS_ODB): $(DETAILED_ODB) $(FLOW_STAMPS)/cts.hash
 $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
 	$(ORFS_MAKE_CORNERS) do-5_1_grt
 
-# Detailed route needs about 49 GB, so memory and swap are checked first
-# (flow/eco.mk). Fill, or the timing ECO and its fill, follow it
+# Detailed route needs about ROUTE_MEMORY_GB of memory, so memory and swap
+# are checked first (flow/eco.mk). Fill, or the timing ECO and its fill, follow it
 # (flow/eco.mk).
 $(DRT_ODB): $(GRT_ODB)
 	$(CHECK_MEMORY) $(ROUTE_MEMORY_GB) "detailed route"
