@@ -376,17 +376,15 @@ checked.
 12 Build host
 =============
 
-Detailed routing of the block is the flow's largest job. In run pass-2 it ran
-with 8 threads for 2 hours 33 minutes and peaked at 48.9 GB by the router's
-own count (47.7 GB resident, with up to 13 GB swapped out), so a host that
-rebuilds the block needs about 49 GB of memory, physical or with swap. The
-flow now routes with 14 threads: in run pass-6 the route took 2 hours 11
-minutes and peaked at 48.8 GB resident, with up to 21 GB swapped out, since
-the memory follows the routed area and not the thread count (pass-5, alone
-on the machine, took 1 hour 57 minutes). Pass-6 ran on a 47 GB host with 56
-GB of swap files. The whole flow from an empty build to the final GDS took 4
-hours 19 minutes in pass-6, and the own checks and sign-off run about 1 hour
-more.
+Detailed routing of the block is the flow's largest job. In run pass-14t it
+ran with 14 threads for 1 hour 32 minutes and peaked at 43.2 GB of resident
+memory (43,183,720 kB) on a 47 GB host without swap, so a host that rebuilds
+the block needs about 42 GB of 1,048,576 kB, physical or with swap
+(``ROUTE_MEMORY_GB``, which the flow checks before the route). The router
+holds each routing window's data until its batch of windows is done, so the
+memory follows the routed area and the fixed shapes in it, not the thread
+count. The whole flow from an empty build to the final GDS took 3 hours 52
+minutes in run pass-13, and its own checks and sign-off run 43 minutes more.
 
 13 Figures that depend on the final run
 =======================================
@@ -421,7 +419,6 @@ Power of 32 copies at SS         3.55 W (32 x 111.0 mW)                         
 Static IR drop, ``VDD``          1.85% (11.6 mV), limit 3%                      pass-6 sign-off ``ir``
 Static IR drop, ``VSS``          1.68% (10.6 mV), limit 3%                      pass-6 sign-off ``ir``
 Wire above M7                    none (1,175,024 um of wire in all)             pass-6 sign-off ``routing``
-Detailed route, 14 threads       48.8 GB peak, 2 h 11 min                       pass-6 router log
 ================================ ============================================== ====== ========================
 
 The worst arcs of each bus in the Liberty models of run pass-2 are listed

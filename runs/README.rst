@@ -66,9 +66,13 @@ cts-13    7ad6ca3 6       clock tree trial -        -           -69.7  -        
 pass-12   7ad6ca3 6       global route     +8.0     0           -      0        -    21,490    ``eleventh_pass.rst``
 tp-1      09ec98a 6, 12   bench trial      -        -           -      -        -    -         ``throughput.rst``
 pass-13   09ec98a 6       GDS, sign-off    +10.4    0           +0.1   0        0    21,799    ``twelfth_pass.rst``
+pass-14   09ec98a 6       global route     +4.9     0           -      0        -    -         ``thirteenth_pass.rst``
+mem-1     09ec98a 6       route trial      -        -           -      -        -    -         ``thirteenth_pass.rst``
+mem-2     09ec98a 6       route trial      -        -           -      -        -    -         ``thirteenth_pass.rst``
+pass-14t  09ec98a 6       GDS, sign-off    +10.4    0           +0.1   0        0    21,799    ``thirteenth_pass.rst``
 ========= ======= ======= ================ ======== =========== ====== ======== ==== ========= ====================
 
-The commit is that of the RTL. Pass-13's flow is that of commit ``54320cf``, and its WNS and hold are its full sign-off run's (SS and FF, ``func``). The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its third pass. The flow of place-6a is that of commit
+The commit is that of the RTL. Pass-13's flow is that of commit ``54320cf``, and its WNS and hold are its full sign-off run's (SS and FF, ``func``). Pass-14 is the flow of commit ``acbf256`` to global route (WNS at its estimate); mem-1 and mem-2 are detailed-route trials on its database, stopped by the kernel's out-of-memory handler and by hand. Pass-14t is pass-14's global-route database with the grid of commit ``bc34d81`` rebuilt on it, routed and signed off by the flow of commit ``8a2fefe``. The WNS and hold of pass-11 are those of its ECO's extraction of the detailed route (SS and FF, ``func``), before the ECO's swaps; its ECO route was stopped in its third pass. The flow of place-6a is that of commit
 8ae6018 (core 372 x 186 um), of place-6b that of commit 222e552 (core 346 x
 173 um), of place-7a and place-8a that of their own commits (same core), and
 of place-8b and pass-1 that of their own commit (core 353 x 177 um). The flow

@@ -160,9 +160,13 @@ The open items, in the order of the work, with the figures of run pass-8
   eco-9 had 2,132,173 (section 9). The stage is out of the path to GDS
   (``ECO_IN_PATH = 1`` puts it in) until its route has ended clean in a full
   run.
-* Detailed routing needs about 49 GB (48.2 GB in pass-8 at 14 threads, 1 h
-  24 min); this machine has 47 GB, and routes run with swap files added by
-  hand. ``make route`` stops at once when memory and swap fall short.
+* The power grid of commit ``bc34d81``, with V1 cuts every 0.54 um between
+  the M1 and M2 rails, takes the detailed route's peak to 43.2 GB at 14
+  threads (run pass-14t), within this 47 GB machine without swap; ``make
+  route`` stops at once when memory and swap fall short of the need. It has
+  been routed only on pass-14's global-route database with the grid rebuilt
+  there; ``make signoff`` from an empty ``build/`` with it has not run
+  (``thirteenth_pass.rst``).
 * Release 1.1 (commit ``82318e4``, run pass-10) is not signed off.
 * Known weaknesses listed in ``function.rst``: two mutant survivors with
   written equivalence arguments (a chunker count bit and a walker clear that

@@ -9,21 +9,28 @@ with ten SRAM macros, from SystemVerilog through OpenROAD-flow-scripts.
 
 ![Final layout of run pass-13 (make layout-image-overview): macros, the units' cells by colour, and the pin edges](runs/layout_overview.png)
 
-The design is **not signed off**. Run pass-13 is `make signoff` from an
-empty `build/` of the current RTL (commit `09ec98a`, in which a layer ends
-only when the walk of its last pass has ended too) with the flow of commit
-`54320cf`. Its full sign-off run ends **SIGNOFF OPEN** (27 groups pass): every group passes except
+The design is **not signed off**. Run pass-14t is the current layout: the
+RTL of commit `09ec98a` (a layer ends only when the walk of its last pass has
+ended too), with the power grid of commit `bc34d81` and the flow of commit
+`8a2fefe`, routed on this 47 GB machine without swap. Its full sign-off run
+ends **SIGNOFF OPEN** (27 groups pass): every group passes except
 `electrical`, whose slew miss (342.6 ps against 320 on 11 pins at SS) stands
 in `signoff/pending`, and the project's own checks pass except final-checks
 (utilization 49.8%). Setup and hold are met at every corner in both modes.
-Pass-13 is no release: release 1.1 remains commit `82318e4`, built on the RTL
+Pass-14t's stages before detailed route are those of pass-14 (`make
+global_route` from an empty `build/` at commit `acbf256`), with the grid
+rebuilt on its global-route database; its figures equal pass-13's (`make
+signoff` from an empty `build/`) except the drop on VSS. No release has been
+made from either: release 1.1 remains commit `82318e4`, built on the RTL
 before the layer-end change (section Release).
 
 ## Targets and results
 
 Figures come from run pass-13 (RTL `09ec98a`, flow `54320cf`,
 `runs/twelfth_pass.rst`) and its full `signoff run` with `--record`
-(`runs/signoff.csv`), unless the row names another run.
+(`runs/signoff.csv`), unless the row names another run. Pass-14t
+(`runs/thirteenth_pass.rst`) gave the same figures in every row but the
+drop on VSS and the route's time and memory.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -37,13 +44,13 @@ Figures come from run pass-13 (RTL `09ec98a`, flow `54320cf`,
 | Outline | about 2:1, at most 64,822 um2 | 357.3 x 181.4 um (64,822 um2) | pass-13 |
 | Utilization | 46 +- 2% | **49.8% on the final database (open, own check)** | pass-13 `final-checks` |
 | SLVT share | at most 28% | 8.1% | pass-13 `final-checks` |
-| Detailed route | no violation | 0 after 8 passes, 1 h 31 min at 14 threads, 48.7 GB; 1,286,680 um | pass-13 |
+| Detailed route | no violation | 0 after 8 passes, 1 h 32 min at 14 threads, 43.2 GB peak without swap; 1,286,680 um | pass-14t |
 | Setup at SS, extracted | met | +10.4 ps (met); -42.0 ps before the ECO's 764 flavor swaps | pass-13 sign-off `slack` |
 | Hold at SS, TT, FF, both modes | met | +9.9, +3.7, +0.1 ps (met) | pass-13 sign-off `slack` |
 | Slew and capacitance | Liberty's and the SDC's | **342.6 ps against 320 on 11 pins at SS, both modes (open)**; TT and FF met; no capacitance or fanout miss | pass-13 sign-off `electrical` |
 | Port registers from the mean clock arrival | within 50 ps | 35.5, 28.4, 25.9 ps at SS, TT, FF | pass-13 sign-off `clocks` |
 | Clock-pin slew at TT | at most 60 ps | 33.2 ps (met) | pass-13 sign-off `clocks` |
-| Static IR drop | within 3% | 1.78% (VDD), 1.66% (VSS); power 112.5 mW at SS | pass-13 sign-off `ir`, `power` |
+| Static IR drop | within 3% | 1.78% (VDD), 1.81% (VSS); power 112.5 mW at SS | pass-14t sign-off `ir`, `power` |
 | DRC and LVS | clean | PASS both | pass-13 sign-off |
 | Scan chains, control outputs after reset, views | pass | SCAN PASS, XPROP PASS, `make views` PASS | pass-13 own checks |
 
@@ -70,9 +77,10 @@ with no router violation, with the ECO on the routed database in its path;
 setup and hold at every corner in both modes on pass-13; the clock tree,
 which meets clock-pin slew and port-register skew; the views with their
 read-back; `make signoff` from a clean checkout (pass-13: 3 h 52 min from
-synthesis to GDS); CI (rehearsal of `.ci/run` on a clean clone with an empty
-HOME at commit `54320cf`: exit 0, 1,051 s; later commits change records
-only). Full list with runs: `runs/status.rst`.
+synthesis to GDS); detailed routing within this 47 GB machine without swap,
+43.2 GB at its peak with the grid of commit `bc34d81` (pass-14t); CI
+(rehearsal of `.ci/run` on a clean clone with an empty HOME at commit
+`8a2fefe`: exit 0, 916 s; later commits change records only). Full list with runs: `runs/status.rst`.
 
 ## Open
 
@@ -91,8 +99,10 @@ only). Full list with runs: `runs/status.rst`.
   one-cycle coincidence, found by a sweep of fill latencies, so a change of
   two cycles in the engine's timing could move it out of the sweep
   (`runs/twelfth_pass.rst` section 3).
-* Detailed routing needs about 49 GB: this 47 GB machine routes with swap
-  files added by hand.
+* The power grid of commit `bc34d81` (V1 cuts every 0.54 um between the M1
+  and M2 rails) has been routed only on pass-14's global-route database,
+  with the grid rebuilt there (run pass-14t); `make signoff` from an empty
+  `build/` with it has not run (`runs/thirteenth_pass.rst` section 4).
 
 ## Release
 
@@ -110,13 +120,13 @@ no release has been made from it.
 The tools that the project needs are on the build machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME` with the
 ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
-Python 3 and GNU make. Detailed routing of the full design peaks at about
-49 GB (runs pass-2 to pass-8): on a machine with less memory, add swap before
-`make route`, which checks memory and swap first (pass-6 to pass-8 ran on
-47 GB with 56 GB of swap files). Every stage runs with 8 threads
-and detailed routing with 14 (its memory follows the routed area, not the
-thread count); the thread counts are part of the stages' stamps, so another
-count redoes the flow from synthesis.
+Python 3 and GNU make. Detailed routing of the full design peaks at 43.2 GB
+(43,183,720 kB) at 14 threads (run pass-14t), within a machine of 47 GB without swap; `make
+route` checks memory and swap first and stops when they fall short of
+`ROUTE_MEMORY_GB` (42 GB of 1,048,576 kB, `flow/eco.mk`). Every stage runs with 8 threads
+and detailed routing with 14 (its memory follows the routed area and its
+fixed shapes, not the thread count); the thread counts are part of the
+stages' stamps, so another count redoes the flow from synthesis.
 
 | Command | What it does |
 |---|---|
